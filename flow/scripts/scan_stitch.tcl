@@ -18,12 +18,14 @@ foreach inst [$block getInsts] {
   dict lappend groups [[[$inst findITerm CLK] getNet] getName] $member
 }
 
-# Chains are numbered by their scan-in pins from west to east.
+# Chains are numbered by their scan-in pins from west to east. Only scan inputs that the netlist leaves
+# unloaded start a chain of this level, because at the top the rest already feed the partitions' chains.
 set chain_ports {}
 foreach bterm [$block getBTerms] {
-  if {[regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} {
-    lappend chain_ports [list [lindex [$bterm getFirstPinLocation] 1] $index]
-  }
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index]} continue
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [llength [$net getITerms]] > 0} continue
+  lappend chain_ports [list [lindex [$bterm getFirstPinLocation] 1] $index]
 }
 set chain_ports [lsort -integer -index 0 $chain_ports]
 set chains [llength $chain_ports]

@@ -81,15 +81,21 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 70}
 
 # CLOCK TREE
-# The partitions and staging SRAMs come off the clock net before the tree. After it, the partitions get
-# a trunk of their own, the SRAMs join the register tree, and the SDC is read again for the port budgets,
-# so the stock repair in this step is skipped. Hold is repaired with 20 ps to spare on the links, which
-# flat timing reads a few ps worse than the partition's views.
+# The top's own chains are stitched, and the partitions and staging SRAMs come off the clock net, before
+# the tree. After it, the partitions get a trunk of their own, the SRAMs join the register tree, and the
+# SDC is read again for the port budgets, so the stock repair in this step is skipped. Hold is repaired
+# with 10 ps to spare, as in the partition. With 20 ps, the stitched scan links took 5,500 hold buffers,
+# 10.5% of the top's cell area (run top-cts2).
+export SCAN_STITCH_TCL = $(PROJECT_HOME)/flow/scripts/scan_stitch.tcl
 export PRE_CTS_TCL = $(TOP_HOME)/pre_tree.tcl
 export POST_CTS_TCL = $(TOP_HOME)/post_tree.tcl
 export TOP_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE
+# Over the partitions the global router counts no vertical track in the gcell rows under the M8 straps,
+# although M7 there holds only the supply straps, so about 50 edges stay over capacity by one net each.
+# Global routing is allowed to end with them, and the detailed router takes the real tracks.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOME)/route_layers.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion

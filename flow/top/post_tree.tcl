@@ -242,6 +242,12 @@ foreach pin $partition_pins {
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
+
+# The scan links stitched before the tree are still bare wires, some from the west edge to the centre,
+# so slew and length are repaired before timing.
+repair_design_helper
+detailed_placement
+estimate_parasitics -placement
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
 detailed_placement

@@ -1,3 +1,5 @@
+source $::env(SCAN_STITCH_TCL)
+
 # MACRO CLOCK PINS
 # The tree builder would put the partitions and the staging SRAMs on one macro tree of their own. Their
 # clock pins are taken off the clock net here. The partitions get the trunk and the SRAMs join the
