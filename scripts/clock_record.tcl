@@ -71,3 +71,29 @@ dict for {name time} $srams {
   set mean [expr {$sum / [llength $registers]}]
   puts [format "%-55s %6.1f ps, %5.1f ps ahead of its lane's free-running registers" $name $time [expr {$mean - $time}]]
 }
+
+# CLOCK PORT AND ITS LOADS
+# Flat timing compares its partition arrivals with these. The cells on the clock port's net stand in
+# for the pin there, where a hierarchical pin has no arrival of its own.
+sta::worst_slack_cmd max
+proc rise_arrival {pin} {
+  set corners [dict get [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1] clk]
+  return [expr {[lindex [dict values $corners] 0] * 1e12}]
+}
+set all [dict get $groups all]
+set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+set rows [list [list port clk 1 [rise_arrival [sta::get_port_pin [get_ports clk]]]] [list registers all [llength $all] $mean]]
+foreach pin [get_pins -of_objects [get_nets clk] -filter "direction == input"] {
+  lappend rows [list "port load" [get_full_name $pin] 1 [rise_arrival $pin]]
+}
+foreach row $rows {
+  puts [format "%-10s %-30s %5d %6.1f ps" {*}$row]
+}
+if {[info exists ::env(CLOCK_CSV)]} {
+  set csv [open $::env(CLOCK_CSV) w]
+  puts $csv "kind,name,pins,arrival_ps"
+  foreach row $rows {
+    puts $csv [join [lreplace $row 3 3 [format %.2f [lindex $row 3]]] ,]
+  }
+  close $csv
+}
