@@ -1,4 +1,4 @@
-include = "signoff/dpa_top.limits.toml"
+include = ["signoff/dpa_top.limits.toml", "signoff/dpa_top.bumps.toml"]
 design = "designs/dpa_top.json"
 
 [files]
@@ -34,6 +34,7 @@ name = "dpa_partition"
 lef = "build/views/dpa_partition.lef"
 gds = "build/views/dpa_partition.gds"
 lib = { slow = "build/views/dpa_partition_slow.lib", fast = "build/views/dpa_partition_fast.lib", typical = "build/views/dpa_partition_typical.lib" }
+report = "build/signoff/dpa_partition/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
