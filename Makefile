@@ -5,7 +5,8 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all ci test bench cases mutants xcheck early partition-placed-check partition-scan-inputs targets pictures signoff clean
+.PHONY: all ci test bench cases mutants xcheck early partition-placed-check partition-scan-inputs targets bump-sources \
+  pictures signoff clean
 
 all: bench
 
@@ -59,6 +60,13 @@ targets:
 partition-scan-inputs:
 	SCAN_ODB=build/flow/partition/results/asap7/dpa_partition/base/4_cts.odb openroad -no_init -exit scripts/check_scan_inputs.tcl
 
+# BUMP FEED POINTS
+# The top's IR-drop analysis is fed at points that stand for the chip's bumps. The file is generated
+# from the top's power grid and committed, because the sign-off configuration includes it.
+bump-sources: top-floorplan
+	BUMP_ODB=build/flow/top/results/asap7/dpa_top/base/2_floorplan.odb BUMP_TOML=signoff/dpa_top.bumps.toml \
+	  openroad -no_init -exit scripts/bump_sources.tcl
+
 # LAYOUT PICTURES
 # The pictures in doc/images are generated here from the placed databases and committed.
 TOP_PLACED = build/flow/top/results/asap7/dpa_top/base/3_place.odb
@@ -82,6 +90,25 @@ early: partition-place views top-synth
 
 ci: mutants xcheck partition-timing partition-check partition-placed-check early
 
+# FULL SIGN-OFF
+# Every level is built to GDS from the committed sources, the partition first, since its routed database
+# gives the views that the top reads. Sign-off then runs on the partition and on the top, and the
+# project's own checks follow. Every step runs even when one before it failed, and the target fails
+# at the end if any did.
+OWN_CHECKS = xcheck targets partition-scan-inputs partition-scan-check partition-clock-record top-scan-check \
+  flat-timing clock-record
+signoff:
+	$(MAKE) partition-views
+	$(MAKE) top-final
+	failed=""; \
+	$(SIGNOFF) run signoff/dpa_partition.toml -j 8 --out build/signoff/dpa_partition || failed="$$failed dpa_partition"; \
+	$(SIGNOFF) run signoff/dpa_top.toml -j 8 --out build/signoff/dpa_top || failed="$$failed dpa_top"; \
+	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and own check passed"
+
 
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/flat.mk
+-include flow/scan.mk

@@ -362,3 +362,10 @@ Power
 -----
 
 The 3% static IR drop per rail is shared: 0.5% inside each partition and 2.5% in the top. The partition has M1 and M2 rails, M5 straps across the whole core (which also reach the SRAMs' M4 supply pins) and M6 straps as its supply pins. The top has M1 and M2 rails in the centre and channels, M5 to M7 straps, and an M8 and M9 mesh over the strip, joined to the partitions' M6 pins through M7. Drop analysis assumes 3 mW for each lane SRAM and 5 mW for each staging SRAM, and feeds each bump at several points on the M9 straps under its pad.
+
+The bumps stand on a 25 um grid over the strip, VDD and VSS alternating in a checkerboard, so each rail's nearest bumps are 35 um apart. Each bump's 16 um pad feeds three points on every M9 strap of its rail beneath it. ``scripts/bump_sources.tcl`` derives the points from the top's grid and writes them into the top's sign-off configuration.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at the RTL of commit ed42dc1, the last RTL change, since which the partition has been routed and signed off and the top built on it. From the freeze on, every RTL change names its reason (a report, a review finding or a failing test) in its commit and in the design review record.
