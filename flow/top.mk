@@ -2,11 +2,16 @@
 # ORFS runs from its own folder, with the top's work area under build/flow/top. DFFHQx4 has no scan
 # twin, so it joins the platform's dont-use list, which only the command line can extend.
 TOP_WORK = $(CURDIR)/build/flow/top
+TOP_CORES = 4
 TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
   WORK_HOME=$(TOP_WORK) \
-  NUM_CORES=4 \
+  NUM_CORES=$(TOP_CORES) \
   DONT_USE_CELLS='*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*'
+
+# Detailed routing runs on more threads than the other stages, each at a fixed count, so that every
+# stage repeats exactly.
+TOP_ROUTE_CORES = 12
 
 TOP_RESULTS = $(TOP_WORK)/results/asap7/dpa_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps/dpa_top
@@ -92,7 +97,7 @@ $(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.sha $(TOP_STAMPS)/cts.done
 	touch $@
 
 $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha $(TOP_STAMPS)/grt.done
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha $(TOP_STAMPS)/route.done

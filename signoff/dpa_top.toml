@@ -1,5 +1,8 @@
 include = ["signoff/dpa_top.limits.toml", "signoff/dpa_top.bumps.toml"]
 design = "designs/dpa_top.json"
+# The top carries four partitions, each with its own GDS and parasitics, so every tool gets three times
+# the standard time-out.
+patience = 3
 
 [files]
 synth = "build/flow/top/results/asap7/dpa_top/base/1_2_yosys.v"

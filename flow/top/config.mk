@@ -27,6 +27,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
   $(VIEWS_DIR)/dpa_partition.lef
 export ADDITIONAL_LIBS = $(FAKERAM) \
   $(VIEWS_DIR)/dpa_partition_slow.lib
+export ADDITIONAL_GDS = $(VIEWS_DIR)/dpa_partition.gds
 
 # CORNERS
 # Synthesis maps at the slow corner. The staging SRAM has one typical view, which serves both
@@ -95,7 +96,12 @@ export HOLD_SLACK_MARGIN = 10
 
 # GLOBAL ROUTE
 # Over the partitions the global router counts no vertical track in the gcell rows under the M8 straps,
-# although M7 there holds only the supply straps, so about 50 edges stay over capacity by one net each.
+# although M7 there holds only the supply straps, so 50 to 60 edges stay over capacity by one net each.
 # Global routing is allowed to end with them, and the detailed router takes the real tracks.
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_HOME)/route_layers.tcl
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_HOME)/route_repair.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(TOP_HOME)/final_layers.tcl
