@@ -68,19 +68,19 @@ bump-sources: top-floorplan
 	  openroad -no_init -exit scripts/bump_sources.tcl
 
 # LAYOUT PICTURES
-# The pictures in doc/images are generated here from the placed databases and committed.
-TOP_PLACED = build/flow/top/results/asap7/dpa_top/base/3_place.odb
-PARTITION_PLACED = build/flow/partition/results/asap7/dpa_partition/base/3_place.odb
+# The pictures in doc/images are generated here from the final databases and committed.
+TOP_FINAL = build/flow/top/results/asap7/dpa_top/base/6_final.odb
+PARTITION_FINAL = build/flow/partition/results/asap7/dpa_partition/base/6_final.odb
 pictures:
 	mkdir -p build/pictures
-	PICTURE_ODB=$(TOP_PLACED) PICTURE_BOXES=build/pictures/top.txt openroad -no_init -exit scripts/layout_boxes.tcl
+	PICTURE_ODB=$(TOP_FINAL) PICTURE_BOXES=build/pictures/top.txt openroad -no_init -exit scripts/layout_boxes.tcl
 	PICTURE_BOXES=build/pictures/top.txt PICTURE_PNG=build/pictures/top.png PICTURE_WIDTH=1150 PICTURE_HEIGHT=220 \
 	  klayout -zz -r scripts/layout_picture.py
-	PICTURE_ODB=$(PARTITION_PLACED) PICTURE_BOXES=build/pictures/partition.txt openroad -no_init -exit scripts/layout_boxes.tcl
+	PICTURE_ODB=$(PARTITION_FINAL) PICTURE_BOXES=build/pictures/partition.txt openroad -no_init -exit scripts/layout_boxes.tcl
 	PICTURE_BOXES=build/pictures/partition.txt PICTURE_PNG=build/pictures/partition.png PICTURE_WIDTH=500 PICTURE_HEIGHT=440 \
 	  klayout -zz -r scripts/layout_picture.py
-	convert build/pictures/top.png -colors 32 PNG8:doc/images/dpa_top_placed.png
-	convert build/pictures/partition.png -colors 32 PNG8:doc/images/dpa_partition_placed.png
+	convert build/pictures/top.png -colors 32 PNG8:doc/images/dpa_top.png
+	convert build/pictures/partition.png -colors 32 PNG8:doc/images/dpa_partition.png
 
 # EARLY SIGN-OFF
 # The partition is judged on its placed database and the top on its synthesized netlist.

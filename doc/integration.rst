@@ -36,14 +36,14 @@ The static IR drop limit of 3% per rail is shared between the levels: 0.5% insid
 Hand-off views
 --------------
 
-================================  ============================================
+================================  ==================================================================
 view                              built by
-================================  ============================================
-top GDS with the four instances   top flow, final stage (not yet built)
-partition abstract LEF            ``make views``
-partition Liberty, one a corner   ``make views`` (each corner in its own session)
-netlists, SPEF, SDC               the flows' final stages and ``constraints/``
-per-instance clock reports        the clock record script (not yet written)
-================================  ============================================
+================================  ==================================================================
+top GDS with the four instances   ``make top-final`` (``6_final.gds``, the partition's GDS merged)
+partition abstract LEF            ``make partition-views``, from the routed partition
+partition Liberty, one a corner   ``make partition-views``, each corner in a session of its own
+netlists, SPEF, SDC               the flows' final stages, the sign-off runs, and ``constraints/``
+per-instance clock reports        ``make clock-record`` (``build/flat/clock_record_slow.txt``, ``_fast``)
+================================  ==================================================================
 
-Until the partitions are routed, the views come from the placed partition and are estimates. The SRAMs have typical timing views only, so every figure that rests on them carries a 10% derate and is an estimate too.
+The partition's views are written from its routed database with the flow's merged-mode SDC, which gives the clock port no driving cell, because ``write_timing_model`` would count that cell into every arc. The SRAMs have typical timing views only, so every figure that rests on them carries a 10% derate and is an estimate.

@@ -8,12 +8,12 @@ At 8-bit symbols every lane slot consumes 0.5 byte per cycle, so the engine take
 Levels and parameters
 ---------------------
 
-=================  ====================  =========  ==========================================  ============
-level              module                instances  SRAMs                                       planned cells
-=================  ====================  =========  ==========================================  ============
-top                ``dpa_top``           1          4 x ``fakeram7_64x256`` (2 input, 2 output)  14,000 own
-partition          ``dpa_partition``     4          ``LANES`` x ``fakeram_256x64``              27,000
-=================  ====================  =========  ==========================================  ============
+=================  ====================  =========  =============================================  =============
+level              module                instances  SRAMs                                          planned cells
+=================  ====================  =========  =============================================  =============
+top                ``dpa_top``           1          4 x ``fakeram7_64x256`` (2 input, 2 output)    14,000 own
+partition          ``dpa_partition``     4          ``LANES`` x ``fakeram_256x64``                 27,000
+=================  ====================  =========  =============================================  =============
 
 ``LANES`` is a parameter of ``dpa_partition`` with default 6. The design holds 28 SRAMs at ``LANES`` = 6. We set ``LANES`` from the first synthesis. At six lanes the partition maps to 32,126 logic cells (34,727 with buffers and ties), about 5,000 cells a lane, so five lanes (about 27,100) would come nearer the 27,000 planned. Five lanes would give 20 bytes per cycle, below the 24 that the specification requires, so ``LANES`` stays at 6 and the partition's count stays about 19% over its estimate. The top's own logic maps to about 19,700 cells against 14,000 planned, most of the difference being wide 2:1 selects on 512-bit beats, which ASAP7 builds from two cells a bit.
 
@@ -137,19 +137,19 @@ Each partition has one dealer. It reads one half-beat (two segments) of one slot
 
 Configuration for partition p travels on its down-link in arrival order, in four transfers a beat (words 0 and 1 in the first, 6 and 7 in the last), under two credits of its own.
 
-=================  ======  ===========================================================
-down-link port     width   meaning
-=================  ======  ===========================================================
-``dn_valid``       1       a transfer in this cycle
-``dn_kind``        2       0 data segment, 1 configuration transfer
-``dn_lane``        3       target lane (data)
-``dn_slot``        1       target slot (data)
-``dn_last``        1       data: the stream's last segment; configuration: the beat's last transfer
-``dn_bytes``       4       data: valid bytes minus one (bytes 0 to ``dn_bytes`` are valid)
-``dn_data``        128     segment bytes (byte i in bits 8i+7:8i) or words {2j+1, 2j}
-``dn_credit``      2 x L   out of the partition; one cycle pulse for each freed segment, bit lane x 2 + slot
-``dn_config_credit`` 1     out of the partition; one cycle pulse for each applied transfer
-=================  ======  ===========================================================
+====================  ======  ======================================================================================
+down-link port        width   meaning
+====================  ======  ======================================================================================
+``dn_valid``          1       a transfer in this cycle
+``dn_kind``           2       0 data segment, 1 configuration transfer
+``dn_lane``           3       target lane (data)
+``dn_slot``           1       target slot (data)
+``dn_last``           1       data: the stream's last segment; configuration: the beat's last transfer
+``dn_bytes``          4       data: valid bytes minus one (bytes 0 to ``dn_bytes`` are valid)
+``dn_data``           128     segment bytes (byte i in bits 8i+7:8i) or words {2j+1, 2j}
+``dn_credit``         2 x L   out of the partition; one cycle pulse for each freed segment, bit lane x 2 + slot
+``dn_config_credit``  1       out of the partition; one cycle pulse for each applied transfer
+====================  ======  ======================================================================================
 
 Lane
 ----

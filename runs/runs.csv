@@ -12,3 +12,13 @@ top-grt1,995a819,dpa_top,global route (failed),,,,1028,,,,GRT-0116; M6 607 M7 16
 partition-route1,5614663,dpa_partition,detailed route,,,,0,0,,,261997 um of wire; 0 router violations after the last iteration; 85 min at 8 threads; 16.5 GB
 partition-final1,5614663,dpa_partition,final (signoff),133.5,0,1.6,0,0,6914,64.9,signoff 26 pass; gatesim failed on a bench check armed before reset; record missing; skew 106.8 ps
 partition-final3,a62cdf1,dpa_partition,final (signoff),133.5,0,1.6,0,0,6914,64.9,SIGNOFF PASS with 27 checks; gatesim 24 of 24
+top-cts2,before 0bddd98,dpa_top,cts,-101.2,-205.9,19.3,,,,,top chains stitched (9 chains; longest 674); bare scan links with 1.9 ns slews; 5526 hold buffers
+top-cts3,before 0bddd98,dpa_top,cts,65.2,0,18.3,,,5355.8,,repair_design after the tree; 5523 hold buffers 10.52% of cell area at a 20 ps margin
+top-cts4,0bddd98,dpa_top,cts,65.2,0,9.6,,,5030.4,,hold margin 10 ps; 2334 hold buffers 4.74%; partition pins 196.2-198.4 ps SS
+top-grt2,0bddd98,dpa_top,global route (stopped),,,,,,,,soft-NDR restarts (GRT-0273) on 309 clock nets; stopped in the third overflow loop after 43 min
+top-grt3,0bddd98,dpa_top,global route (failed),,,,227,,,,rules off before routing; 60 edges of capacity 0 under the M8 straps; stock repair stopped on 17 link repeaters (DPL-0036)
+top-grt4,working tree,dpa_top,global route (failed),,,,227,,,,flow's repair skipped; the flow's own -end_incremental around power recovery stopped on congestion (GRT-0116)
+top-grt5,working tree,dpa_top,global route (failed),,,,227,,,,-allow_congestion added to global_route; antenna repair cleared it and estimate_parasitics stopped (EST-0005)
+top-grt6,working tree,dpa_top,global route (stopped),,,,227,,,,repair_design inside an incremental session rerouted every change; stopped at 2000 of 33483 nets after 10 min
+top-grt7,working tree,dpa_top,global route (failed),,,,227,,,,hook read DETAIL_PLACEMENT_ARGS which the flow clears before this step
+top-grt8,working tree,dpa_top,global route,32.5,0,-8.9,227,,5208.4,,648 repair buffers; 526 hold buffers; 5.64% hold-buffer area; FF hold misses on up-link receive registers read with one corner

@@ -8,40 +8,41 @@ The top level after placement (run top-p2): `u_part0` to `u_part3` in blue, the 
 
 ## Status
 
-The design is **not signed off**: the partition is, the top is not. `dpa_partition` is routed to GDS and its whole `signoff` run gives SIGNOFF PASS (run partition-final3 at commit a62cdf1, 27 checks passed). The top has its clock tree, but its global route overflows, so the top's GDS, flat timing and the top's sign-off are open. Each row names the run (in `runs/`) and commit that gave its figure.
+The design is **not signed off**. `dpa_partition` is routed to GDS and its whole `signoff` run gives SIGNOFF PASS (run partition-final3 at commit a62cdf1, 27 checks; repeated at commit fc33399 with 28 checks, `build/signoff/dpa_partition`). The top is rebuilt on the routed partition's views, with its own nine scan chains stitched, and is through global routing (run top-grt8); its detailed routing, GDS, sign-off run and the flat timing are open. Each row names the run (in `runs/`) and commit that gave its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | throughput, workload run | at least 24 bytes a cycle | 24.00 | `signoff --only lock,design,bench`, both levels, 8e0241f |
 | bench runs | every run passes | 12 of 12 at both levels | `signoff --only lock,design,bench,mutants`, both levels, 78fd79b |
 | mutants | 26 of 30 and 14 of 20 caught | partition 30 and 20, top 28 and 19; the 3 survivors are unreachable | same |
+| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, both levels, 78fd79b |
 | partition cells | about 27,000 (estimate) | 32,126 logic cells, 34,727 in all, at `LANES` = 6 | partition-p3 synthesis |
 | top's own cells | about 14,000 (estimate) | 24,535 | top-p1 synthesis |
-| partition starting utilization | 54% | 54.0% (first synthesis), 60.0% placed | partition-p1, partition-p3 |
-| placed setup WNS at SS (trial target) | no worse than -59 ps | partition +262.8 ps, top +318.8 ps | partition-p3, top-p2 |
-| plain channels | at most 12 um | 11.79 um and 11.79 um | top-p2 |
-| scan chains | at most 800 flops | partition 15 chains, longest 665, shift check 0 mismatches; top's own chains not stitched | partition-cts2 |
-| SLVT share | at most 35% of cells | partition 19.5%, top 10.2% | partition-grt1, top-p2 |
-| skew, insertion delay | 100 ps, 595 ps | partition registers 235 to 320 ps after its pin, skew 125.8 ps with derates; top's registers 405 to 572 ps, partitions' pins 185 to 187 ps, worst insertion about 572 ps | partition-cts2 (5614663), top-cts1 (995a819) |
-| hold buffers | under 10% of cell area | partition 1.44% after global route, top 6.63% after its tree | partition-grt1, top-cts1 |
-| static IR drop | 0.5% partition, 2.5% top | not measured | |
-| timing after the tree | setup and hold closed | partition +17.6 ps setup, +10.0 ps hold; top +79.1 ps setup at SS, +20.0 ps hold at FF | partition-cts2, top-cts1 |
-| global route | no overflow | partition 0; top 1,028 overflowing edges, mostly M6 over `u_part1` | partition-grt1, top-grt1 |
+| partition starting utilization | 54% | 54.0% (first synthesis), 64.9% final | partition-p1, partition-final1 |
+| plain channels | at most 12 um | 11.79 um and 11.79 um | `make targets`, top-grt8 |
+| scan chains | at most 800 flops, none across a partition edge | partition 15 chains, longest 665; top's own 9, longest 674; all 69 flushed through the top, 0 mismatches | `make partition-scan-check` on partition-final1; `scripts/scan_shift.py` on top-cts4 |
+| SLVT share | at most 35% of cells | partition 19.5%, top 9.0% | partition-final1, top-grt8 |
+| hold buffers | under 10% of cell area | partition 2.1%, top 5.64% | partition-final1, top-grt8 |
+| skew | at most 100 ps across both levels | **missed**: the partition alone spreads 106.8 ps at SS | partition-final3 |
+| insertion delay | at most 595 ps | partition registers 268 ps mean after the pin; top registers 476 ps mean and partition pins 196 to 198 ps after the tree (placement parasitics) | partition-final1, top-cts4 |
+| static IR drop | 0.5% partition, 2.5% top | partition passes sign-off's `ir`; top not measured | partition-final3 |
+| global route | no overflow | partition 0; top 60 edges of capacity 0 left to the detailed router | partition-grt1, top-grt8 |
+| timing after global route | setup and hold closed | top +32.5 ps setup at SS, **-8.9 ps** hold at FF on partition-to-top up-link registers | top-grt8 |
 | partition at sign-off | SIGNOFF PASS | SIGNOFF PASS; setup +133.5 ps, hold +1.6 ps (FF), 43.4 mW, gate-level simulation 24 of 24 runs | partition-final3 |
-| flat timing at SS and FF | setup and hold closed | not run | |
-| four-state reset check | no control output unknown after reset | passes; fails without a reset | `make xcheck`, ed42dc1 |
-| coverage | 90% of lines and branches | 100% and 100% at both levels | `signoff --only coverage`, both levels, 78fd79b |
+| top at sign-off | SIGNOFF PASS | not run | |
+| flat timing at SS and FF | setup and hold closed | not run on the routed top; the script ran on a development database only | |
+| four-state reset check | no control output unknown after reset | passes; fails without a reset | `make xcheck`, 39aceb8 |
 
-The cell counts are the specification's estimates and stay off: six lanes are needed for 24 bytes a cycle, so `LANES` stays at 6 although five lanes would come nearer 27,000 cells (see the specification, section "Levels and parameters").
+The cell counts are the specification's estimates and stay off: six lanes are needed for 24 bytes a cycle, so `LANES` stays at 6 although five lanes would come nearer 27,000 cells (see the specification, section "Levels and parameters"). The RTL is frozen (see the specification, section "RTL freeze").
 
 ## Open items
 
-- The top's global route overflows on M6 over `u_part1`, where the outer links cross the partition's M6 supply straps. The fix changes the partition's grid or moves the links to M7.
-- The top's routing, GDS and sign-off run, with the views of the routed partition; flat timing across both levels and the clock record in context.
-- The partition's skew (106.8 ps against 100 ps) and its lane SRAM clocks, which are not all ahead of their registers.
-- The top's link registers hang on the local tree instead of the trunk branches, so the top's registers spread 167 ps.
-- The top's scan chains are not stitched.
-- RTL freeze.
+- The top's detailed routing, final stage, GDS and whole sign-off run.
+- Hold at FF on the up-link receive registers of the top (-8.9 ps after global routing, read with one corner loaded; the repair session, with both corners loaded, read +2.3 ps). An ECO on the routed database is the next step.
+- Flat timing and the clock record in context, which need the top's sign-off run.
+- Skew: the partition alone spreads 106.8 ps at SS, over the 100 ps that both levels together may take.
+- The top's link registers hang on the local tree instead of the trunk branches, as planned.
+- The trunk is not held on M6 and M7: the global router's guides put its branch and tap nets on M2 to M5 (run top-grt8).
 - The top's die is 746.9 x 130 um, wider than the planned 680 um, because the partition came out 145 um wide at 54% and the top's logic needed a 130 um centre.
 
 The project's own open items are listed in `signoff/pending`.
