@@ -68,15 +68,14 @@ bump-sources: top-floorplan
 	  openroad -no_init -exit scripts/bump_sources.tcl
 
 # LAYOUT PICTURES
-# The pictures in doc/images are generated here from the final databases and committed.
-TOP_FINAL = build/flow/top/results/asap7/dpa_top/base/6_final.odb
-PARTITION_FINAL = build/flow/partition/results/asap7/dpa_partition/base/6_final.odb
+# The pictures in doc/images are generated here from the latest database of each level and committed.
 pictures:
+	test -n "$(PARTITION_LATEST)" && test -n "$(TOP_LATEST)"
 	mkdir -p build/pictures
-	PICTURE_ODB=$(TOP_FINAL) PICTURE_BOXES=build/pictures/top.txt openroad -no_init -exit scripts/layout_boxes.tcl
+	PICTURE_ODB=$(TOP_LATEST) PICTURE_BOXES=build/pictures/top.txt openroad -no_init -exit scripts/layout_boxes.tcl
 	PICTURE_BOXES=build/pictures/top.txt PICTURE_PNG=build/pictures/top.png PICTURE_WIDTH=1150 PICTURE_HEIGHT=220 \
 	  klayout -zz -r scripts/layout_picture.py
-	PICTURE_ODB=$(PARTITION_FINAL) PICTURE_BOXES=build/pictures/partition.txt openroad -no_init -exit scripts/layout_boxes.tcl
+	PICTURE_ODB=$(PARTITION_LATEST) PICTURE_BOXES=build/pictures/partition.txt openroad -no_init -exit scripts/layout_boxes.tcl
 	PICTURE_BOXES=build/pictures/partition.txt PICTURE_PNG=build/pictures/partition.png PICTURE_WIDTH=500 PICTURE_HEIGHT=440 \
 	  klayout -zz -r scripts/layout_picture.py
 	convert build/pictures/top.png -colors 32 PNG8:doc/images/dpa_top.png

@@ -73,3 +73,5 @@ hold WNS / TNS                    +0.4 ps / 0     -8.9 ps / -142.1 ps
 The hook's repair, with both corners loaded, read +2.3 ps of hold. Read one corner a session, as sign-off reads it, hold at FF misses by up to 8.9 ps on the top's up-link receive registers behind ``u_part2`` and ``u_part3`` (``u_part2/up_data[60]`` to ``u_merge.g_receive[2].receive_word[60]``, clock 93.6 ps at the partition pin and 338.5 ps at the register). Hold buffers are 293.5 um2 of 5,208.4 um2 of cell area (5.64%), SLVT 9.0% of cells.
 
 The route guides put the trunk's nets on M2 to M5 (``clk_tap_west``: 15 guides on M2, 8 on M3, 4 on M4, 2 on M5), not on M6 and M7: the clock layer range did not take effect on them once the other clock nets were marked as signals. This is a deviation from the plan and stays open.
+
+The hold misses were traced in a scratch session on the written database: with the trunk's rule in place, ``u_part2/clk`` arrives at 93.6 ps at FF and the path misses by 8.9 ps, with one corner loaded or two; with the rule taken off, the pin arrives at 122.9 ps and the same path has +20.4 ps. The repair in the hook had run with the rules off and put the trunk's rule back only at its end. The hook now puts the rule back before the repair. Top-grt8's database went on to detailed routing as it was (run top-route1), and the fix takes effect from the next global route.

@@ -22,8 +22,8 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # The global router drops a net's rule when it crosses an edge that stays over capacity, and then runs
 # all its overflow iterations again, once for each such net. With a rule on each of the tree's 300 nets
 # that did not end (run top-grt2). The rules are therefore taken off before global routing. The trunk
-# gets its double width and spacing back after it, for the detailed router, and the local tree keeps
-# the default rule.
+# gets its double width and spacing back before the repair that follows, and the local tree keeps the
+# default rule.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
     $net setNonDefaultRule NULL

@@ -1,9 +1,22 @@
+# TRUNK RULE
+# The trunk takes back its double-width, double-spacing rule before the repair, because the rule makes
+# the trunk about 29 ps faster at FF. Repaired without it, the up-links missed hold by 8.9 ps at FF once
+# the rule was back (run top-grt8).
+set block [ord::get_db_block]
+set rule [$block findNonDefaultRule clock_trunk]
+if {$rule eq "NULL"} {
+  error "route repair: the clock_trunk rule is missing"
+}
+foreach name $::trunk_nets {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+
 # REPAIR AFTER GLOBAL ROUTING
 # The flow's own repair in this step is skipped. Its legalisation moves a cell at most 27 um, while the
 # repeaters that repair_design puts on the outer links over the inner partitions lie up to 70 um from a
 # channel, so it stopped on 17 of them (DPL-0036, run top-grt3). The same repair runs here with the
-# placement stage's displacement limits, and the nets that move are routed again. The limits are
-# repeated here, because the flow clears the placement stage's settings before this step.
+# placement stage's displacement limits, which the flow clears before this step, and the nets that move
+# are routed again.
 set displacement {100 70}
 estimate_parasitics -global_routing
 repair_design_helper
@@ -25,17 +38,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
-# TRUNK RULE AND CLOCK NETS
-# The trunk takes back its double-width, double-spacing rule for detailed routing, and the local tree's
-# nets are clock nets again.
-set block [ord::get_db_block]
-set rule [$block findNonDefaultRule clock_trunk]
-if {$rule eq "NULL"} {
-  error "route repair: the clock_trunk rule is missing"
-}
-foreach name $::trunk_nets {
-  [$block findNet $name] setNonDefaultRule $rule
-}
+# CLOCK NETS
+# The local tree's nets are clock nets again.
 foreach name $::clock_nets {
   set net [$block findNet $name]
   if {$net ne "NULL"} {

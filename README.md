@@ -2,9 +2,9 @@
 
 Ampthill-DPA is the raw-data parse and decode engine of an analytics accelerator, in ASAP7 at 850 MHz (1176 ps at SS, 0.63 V, 100 C). Host data arrives as 512-bit beats, is staged in two input SRAMs and dealt in 128-bit segments to four copies of one hardened partition. Each partition runs six lanes, and each lane interleaves two streams (CSV, JSON or compressed blocks) through a two-cycle transition loop on its own 256x64 table SRAM, retiring one state transition per cycle. Field chunks come back packed in 128-bit words and leave through two output SRAMs as 512-bit beats. At 8-bit symbols the engine takes 24 bytes per cycle (20.4 GB/s).
 
-![Top level after placement](doc/images/dpa_top_placed.png)
+![Top level after global routing](doc/images/dpa_top.png)
 
-The top level after placement (run top-p2): `u_part0` to `u_part3` in blue, the staging SRAMs in the centre, the top's own cells between them.
+The top level after global routing (run top-grt8): `u_part0` to `u_part3` in blue, the staging SRAMs in the centre, logic cells in green, flops in yellow, buffers and link repeaters in pink, in the centre and the pair channels.
 
 ## Status
 
@@ -38,7 +38,7 @@ The cell counts are the specification's estimates and stay off: six lanes are ne
 ## Open items
 
 - The top's detailed routing, final stage, GDS and whole sign-off run.
-- Hold at FF on the up-link receive registers of the top (-8.9 ps after global routing, read with one corner loaded; the repair session, with both corners loaded, read +2.3 ps). An ECO on the routed database is the next step.
+- Hold at FF on the up-link receive registers of the top: -8.9 ps after global routing (top-grt8), because the repair ran before the trunk's double-width rule, which makes the trunk 29 ps faster at FF, was put back. The hook now restores the rule before the repair; the next global route takes it up.
 - Flat timing and the clock record in context, which need the top's sign-off run.
 - Skew: the partition alone spreads 106.8 ps at SS, over the 100 ps that both levels together may take.
 - The top's link registers hang on the local tree instead of the trunk branches, as planned.
@@ -49,17 +49,20 @@ The project's own open items are listed in `signoff/pending`.
 
 ## Building
 
-The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Python 3 and the machine's `signoff` command, which is the project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
+The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD and OpenSTA (`sta`), Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout and ImageMagick for the pictures, Python 3, and the machine's `signoff` command, which is the project's sign-off. Only a `signoff` verdict of SIGNOFF PASS counts as signed off.
 
 | command | what it does |
 |---|---|
 | `make ci` (`.ci/run`) | the test command: lock, design, bench and mutants at both levels, the partition through placement, the floorplan and placed-database checks, and early sign-off of both levels |
+| `make signoff` | both levels from a clean checkout to GDS, `signoff` on the partition and then the top, then the project's own checks; fails at the end if any step failed |
 | `make bench` | lock, design and bench at both levels |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make partition-place`, `make partition-timing`, `make partition-check` | partition flow to placement, placed timing at SS and FF, floorplan check |
-| `make partition-cts`, `make partition-grt`, `make partition-route`, `make partition-final` | partition back end |
-| `make top-synth`, `make top-place`, `make top-cts`, `make top-grt`, `make views` | top flow and the partition's views |
-| `make xcheck`, `make targets`, `make partition-scan-inputs`, `make partition-scan-check` | the project's own checks |
+| `make partition-cts`, `-grt`, `-route`, `-final`, `make partition-views` | partition back end and its hand-off views (abstract, Liberty a corner, GDS) |
+| `make top-synth`, `-place`, `-cts`, `-grt`, `-route`, `-final` | top flow on the partition's views |
+| `make xcheck`, `make targets`, `make partition-scan-inputs`, `make partition-scan-check`, `make top-scan-check` | four-state reset check, hold-buffer area, SLVT share and channels, the scan-input proof, scan shift of the partition and of the whole top |
+| `make flat-timing`, `make clock-record` | flat timing of both levels at SS and FF in both modes, and the clock record of every instance in context, from the sign-off runs' netlists and parasitics |
+| `make bump-sources`, `make pictures` | the generated bump feed points of the top's sign-off configuration, and the layout pictures |
 
 ## Layout of the repository
 
