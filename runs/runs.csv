@@ -22,3 +22,5 @@ top-grt5,working tree,dpa_top,global route (failed),,,,227,,,,-allow_congestion 
 top-grt6,working tree,dpa_top,global route (stopped),,,,227,,,,repair_design inside an incremental session rerouted every change; stopped at 2000 of 33483 nets after 10 min
 top-grt7,working tree,dpa_top,global route (failed),,,,227,,,,hook read DETAIL_PLACEMENT_ARGS which the flow clears before this step
 top-grt8,working tree,dpa_top,global route,32.5,0,-8.9,227,,5208.4,,648 repair buffers; 526 hold buffers; 5.64% hold-buffer area; FF hold misses on up-link receive registers read with one corner
+top-route1,f0fb028,dpa_top,detailed route,,,,227,2,,,database of top-grt8; 46 min at 12 threads; 21.3 GB; 2 M4 spacing violations where the stacked staging SRAMs abut
+top-final1,f0fb028,dpa_top,final,-7.4,-7.4,-22.2,,2,5208.4,,flat timing on the flow's extraction: SS setup -7.4 ps into u_part3; hold -22.5 ps SS and -22.2 ps FF (30 endpoints) on up-links of u_part2 and u_part3; 530 slew misses; not signed off

@@ -2,13 +2,13 @@
 
 Ampthill-DPA is the raw-data parse and decode engine of an analytics accelerator, in ASAP7 at 850 MHz (1176 ps at SS, 0.63 V, 100 C). Host data arrives as 512-bit beats, is staged in two input SRAMs and dealt in 128-bit segments to four copies of one hardened partition. Each partition runs six lanes, and each lane interleaves two streams (CSV, JSON or compressed blocks) through a two-cycle transition loop on its own 256x64 table SRAM, retiring one state transition per cycle. Field chunks come back packed in 128-bit words and leave through two output SRAMs as 512-bit beats. At 8-bit symbols the engine takes 24 bytes per cycle (20.4 GB/s).
 
-![Top level after global routing](doc/images/dpa_top.png)
+![Top level after routing](doc/images/dpa_top.png)
 
-The top level after global routing (run top-grt8): `u_part0` to `u_part3` in blue, the staging SRAMs in the centre, logic cells in green, flops in yellow, buffers and link repeaters in pink, in the centre and the pair channels.
+The top level after detailed routing and the final stage (run top-final1): `u_part0` to `u_part3` in blue, the staging SRAMs in the centre, logic cells in green, flops in yellow, buffers and link repeaters in pink, in the centre and the pair channels.
 
 ## Status
 
-The design is **not signed off**. `dpa_partition` is routed to GDS and its whole `signoff` run gives SIGNOFF PASS (run partition-final3 at commit a62cdf1, 27 checks; repeated at commit fc33399 with 28 checks, `build/signoff/dpa_partition`). The top is rebuilt on the routed partition's views, with its own nine scan chains stitched, and is through global routing (run top-grt8); its detailed routing, GDS, sign-off run and the flat timing are open. Each row names the run (in `runs/`) and commit that gave its figure.
+The design is **not signed off**. `dpa_partition` is routed to GDS and its whole `signoff` run gives SIGNOFF PASS (run partition-final3 at commit a62cdf1, 27 checks; repeated at commit fc33399 with 28 checks, `build/signoff/dpa_partition`). The top is rebuilt on the routed partition's views, with its own nine scan chains stitched, and routed to GDS (runs top-grt8, top-route1 and top-final1 on the flow of commit f0fb028), but it misses hold on the up-links of `u_part2` and `u_part3`, setup on one down-link path at SS, and the slew limit, and its whole sign-off run has not been made. Flat timing ran on the flow's own extraction only. Each row names the run (in `runs/`) and commit that gave its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -27,21 +27,25 @@ The design is **not signed off**. `dpa_partition` is routed to GDS and its whole
 | insertion delay | at most 595 ps | partition registers 268 ps mean after the pin; top registers 476 ps mean and partition pins 196 to 198 ps after the tree (placement parasitics) | partition-final1, top-cts4 |
 | static IR drop | 0.5% partition, 2.5% top | partition passes sign-off's `ir`; top not measured | partition-final3 |
 | global route | no overflow | partition 0; top 60 edges of capacity 0 left to the detailed router | partition-grt1, top-grt8 |
+| detailed route | no violation | partition 0; top 2 (M4 spacing where the stacked staging SRAMs abut) | partition-route1, top-route1 |
 | timing after global route | setup and hold closed | top +32.5 ps setup at SS, **-8.9 ps** hold at FF on partition-to-top up-link registers | top-grt8 |
+| slew | at most 320 ps | partition passes sign-off; top **530 pins over**, worst 667 ps | partition-final3, top-final1 (flow report) |
 | partition at sign-off | SIGNOFF PASS | SIGNOFF PASS; setup +133.5 ps, hold +1.6 ps (FF), 43.4 mW, gate-level simulation 24 of 24 runs | partition-final3 |
 | top at sign-off | SIGNOFF PASS | not run | |
-| flat timing at SS and FF | setup and hold closed | not run on the routed top; the script ran on a development database only | |
+| flat timing at SS and FF | setup and hold closed | **missed**, func mode on the flow's extraction: SS setup -7.4 ps (1 path into `u_part3`), hold -22.5 ps at SS and -22.2 ps at FF (30 endpoints, up-links of `u_part2` and `u_part3`) | `scripts/flat_timing.tcl` on top-final1 |
 | four-state reset check | no control output unknown after reset | passes; fails without a reset | `make xcheck`, 39aceb8 |
 
 The cell counts are the specification's estimates and stay off: six lanes are needed for 24 bytes a cycle, so `LANES` stays at 6 although five lanes would come nearer 27,000 cells (see the specification, section "Levels and parameters"). The RTL is frozen (see the specification, section "RTL freeze").
 
 ## Open items
 
-- The top's detailed routing, final stage, GDS and whole sign-off run.
-- Hold at FF on the up-link receive registers of the top: -8.9 ps after global routing (top-grt8), because the repair ran before the trunk's double-width rule, which makes the trunk 29 ps faster at FF, was put back. The hook now restores the rule before the repair; the next global route takes it up.
-- Flat timing and the clock record in context, which need the top's sign-off run.
+In the order we expect to take them:
+
+- Global routing again with the trunk's rule restored before the repair (committed, not yet run), which gave +20.4 ps in place of -8.9 ps on the worst up-link at FF when read again. Then detailed routing, a scripted hold and slew ECO on the routed database for what remains, and the top's whole sign-off run, with the flat timing and the clock record on its outputs.
+- The top's link registers hang on the local tree, not on the trunk branches as planned; one in a channel is clocked at 730 ps (flow report of top-final1), over the 595 ps insertion limit.
+- Slew: 530 pins of the routed top over 320 ps, on link and ingress nets that detailed routing made longer than the global route.
+- The stacked staging SRAMs abut, which leaves two M4 spacing violations at their seam; they need a gap of a row or two.
 - Skew: the partition alone spreads 106.8 ps at SS, over the 100 ps that both levels together may take.
-- The top's link registers hang on the local tree instead of the trunk branches, as planned.
 - The trunk is not held on M6 and M7: the global router's guides put its branch and tap nets on M2 to M5 (run top-grt8).
 - The top's die is 746.9 x 130 um, wider than the planned 680 um, because the partition came out 145 um wide at 54% and the top's logic needed a 130 um centre.
 
