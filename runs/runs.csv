@@ -24,3 +24,5 @@ top-grt7,working tree,dpa_top,global route (failed),,,,227,,,,hook read DETAIL_P
 top-grt8,working tree,dpa_top,global route,32.5,0,-8.9,227,,5208.4,,648 repair buffers; 526 hold buffers; 5.64% hold-buffer area; FF hold misses on up-link receive registers read with one corner
 top-route1,f0fb028,dpa_top,detailed route,,,,227,2,,,database of top-grt8; 46 min at 12 threads; 21.3 GB; 2 M4 spacing violations where the stacked staging SRAMs abut
 top-final1,f0fb028,dpa_top,final,-7.4,-7.4,-22.2,,2,5208.4,,flat timing on the flow's extraction: SS setup -7.4 ps into u_part3; hold -22.5 ps SS and -22.2 ps FF (30 endpoints) on up-links of u_part2 and u_part3; 530 slew misses; not signed off
+top-signoff1,601dfd2,dpa_top,signoff (partial),-11.1,,-22.2,,2,5208.4,,SIGNOFF FAIL; 11 groups pass; ir 2.10%; 217.3 mW; clock skew 238.5 ps; clock slew 274 ps; 530 slew misses; benches drc lvs equiv left out
+top-flat1,601dfd2,dpa_top,flat timing (flow extraction),-7.4,-7.4,-22.2,,,,,both levels flat in sta on 6_final netlists and SPEFs; hold misses on up-links of u_part2 and u_part3; clock record insertion 685.3 ps SS; skew 313.7 ps SS 220.1 ps FF

@@ -8,7 +8,7 @@ The top level after detailed routing and the final stage (run top-final1): `u_pa
 
 ## Status
 
-The design is **not signed off**. `dpa_partition` is routed to GDS and its whole `signoff` run gives SIGNOFF PASS (run partition-final3 at commit a62cdf1, 27 checks; repeated at commit fc33399 with 28 checks, `build/signoff/dpa_partition`). The top is rebuilt on the routed partition's views, with its own nine scan chains stitched, and routed to GDS (runs top-grt8, top-route1 and top-final1 on the flow of commit f0fb028), but it misses hold on the up-links of `u_part2` and `u_part3`, setup on one down-link path at SS, and the slew limit, and its whole sign-off run has not been made. Flat timing ran on the flow's own extraction only. Each row names the run (in `runs/`) and commit that gave its figure.
+The design is **not signed off**. `dpa_partition` is routed to GDS and its whole `signoff` run gives SIGNOFF PASS (run partition-final3 at commit a62cdf1, 27 checks; repeated at commit fc33399 with 28 checks, `build/signoff/dpa_partition`). The top is rebuilt on the routed partition's views, with its own nine scan chains stitched, and routed to GDS (runs top-grt8, top-route1 and top-final1 on the flow of commit f0fb028), but it misses hold on the up-links of `u_part2` and `u_part3` and the slew limits, and a partial sign-off run of it fails (run top-signoff1). Flat timing ran on the flow's own extraction only. Each row names the run (in `runs/`) and commit that gave its figure.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -20,18 +20,18 @@ The design is **not signed off**. `dpa_partition` is routed to GDS and its whole
 | top's own cells | about 14,000 (estimate) | 24,535 | top-p1 synthesis |
 | partition starting utilization | 54% | 54.0% (first synthesis), 64.9% final | partition-p1, partition-final1 |
 | plain channels | at most 12 um | 11.79 um and 11.79 um | `make targets`, top-grt8 |
-| scan chains | at most 800 flops, none across a partition edge | partition 15 chains, longest 665; top's own 9, longest 674; all 69 flushed through the top, 0 mismatches | `make partition-scan-check` on partition-final1; `scripts/scan_shift.py` on top-cts4 |
+| scan chains | at most 800 flops, none across a partition edge | partition 15 chains, longest 665; top's own 9, longest 674; all 69 flushed through the routed top, 0 mismatches in 51,583 bits | `make partition-scan-check` on partition-final1; `scripts/scan_shift.py` on top-final1 |
 | SLVT share | at most 35% of cells | partition 19.5%, top 9.0% | partition-final1, top-grt8 |
 | hold buffers | under 10% of cell area | partition 2.1%, top 5.64% | partition-final1, top-grt8 |
-| skew | at most 100 ps across both levels | **missed**: the partition alone spreads 106.8 ps at SS | partition-final3 |
-| insertion delay | at most 595 ps | partition registers 268 ps mean after the pin; top registers 476 ps mean and partition pins 196 to 198 ps after the tree (placement parasitics) | partition-final1, top-cts4 |
-| static IR drop | 0.5% partition, 2.5% top | partition passes sign-off's `ir`; top not measured | partition-final3 |
+| skew | at most 100 ps across both levels | **missed**: the partition alone spreads 106.8 ps at SS, the top's own registers 238.5 ps (link registers in the channels) | partition-final3, top-signoff1 |
+| insertion delay | at most 595 ps | **missed**: 685.3 ps at a top link register in a channel; partition registers up to 501.6 ps, top registers 492.4 ps mean, partition clock pins 139.6 to 156.0 ps, at SS | `scripts/clock_record_flat.tcl` on top-final1 (flow's extraction) |
+| static IR drop | 0.5% partition, 2.5% top | partition passes sign-off's `ir`; top 2.10% at the bump points | partition-final3, top-signoff1 |
 | global route | no overflow | partition 0; top 60 edges of capacity 0 left to the detailed router | partition-grt1, top-grt8 |
 | detailed route | no violation | partition 0; top 2 (M4 spacing where the stacked staging SRAMs abut) | partition-route1, top-route1 |
 | timing after global route | setup and hold closed | top +32.5 ps setup at SS, **-8.9 ps** hold at FF on partition-to-top up-link registers | top-grt8 |
-| slew | at most 320 ps | partition passes sign-off; top **530 pins over**, worst 667 ps | partition-final3, top-final1 (flow report) |
+| slew | at most 320 ps (data), 60 ps (clock) | partition passes sign-off; top **530 data pins over** at SS, worst 667 ps, and 41 clock pins over, worst 274 ps | partition-final3, top-signoff1 |
 | partition at sign-off | SIGNOFF PASS | SIGNOFF PASS; setup +133.5 ps, hold +1.6 ps (FF), 43.4 mW, gate-level simulation 24 of 24 runs | partition-final3 |
-| top at sign-off | SIGNOFF PASS | not run | |
+| top at sign-off | SIGNOFF PASS | **SIGNOFF FAIL** in a partial run (11 groups pass; routing, slack, clocks and electrical fail; benches, equivalence, drc and lvs left out) | top-signoff1 on top-final1 |
 | flat timing at SS and FF | setup and hold closed | **missed**, func mode on the flow's extraction: SS setup -7.4 ps (1 path into `u_part3`), hold -22.5 ps at SS and -22.2 ps at FF (30 endpoints, up-links of `u_part2` and `u_part3`) | `scripts/flat_timing.tcl` on top-final1 |
 | four-state reset check | no control output unknown after reset | passes; fails without a reset | `make xcheck`, 39aceb8 |
 
@@ -41,6 +41,7 @@ The cell counts are the specification's estimates and stay off: six lanes are ne
 
 In the order we expect to take them:
 
+- The top's register tree is balanced to a trunk estimate without its double-width rule, so the routed trunk reaches the partitions about 50 ps earlier than planned and their registers run about 65 ps ahead of the top's (top-final1). The balancing has to see the routed trunk.
 - Global routing again with the trunk's rule restored before the repair (committed, not yet run), which gave +20.4 ps in place of -8.9 ps on the worst up-link at FF when read again. Then detailed routing, a scripted hold and slew ECO on the routed database for what remains, and the top's whole sign-off run, with the flat timing and the clock record on its outputs.
 - The top's link registers hang on the local tree, not on the trunk branches as planned; one in a channel is clocked at 730 ps (flow report of top-final1), over the 595 ps insertion limit.
 - Slew: 530 pins of the routed top over 320 ps, on link and ingress nets that detailed routing made longer than the global route.
