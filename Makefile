@@ -5,7 +5,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 JOBS ?= 8
 
-.PHONY: all ci test bench cases mutants xcheck early partition-placed-check partition-scan-inputs targets bump-sources \
+.PHONY: all ci test bench cases mutants xcheck early partition-placed-check partition-scan-inputs top-scan-inputs targets bump-sources \
   pictures signoff clean
 
 all: bench
@@ -60,6 +60,11 @@ targets:
 partition-scan-inputs:
 	SCAN_ODB=build/flow/partition/results/asap7/dpa_partition/base/4_cts.odb openroad -no_init -exit scripts/check_scan_inputs.tcl
 
+# The same for the top's functional-mode false path from its scan_in ports: each load is a partition's
+# scan_in pin, covered above, or a scan input of a top flop enabled by scan_en.
+top-scan-inputs:
+	SCAN_ODB=build/flow/top/results/asap7/dpa_top/base/4_cts.odb SCAN_PARTITIONS=1 openroad -no_init -exit scripts/check_scan_inputs.tcl
+
 # BUMP FEED POINTS
 # The top's IR-drop analysis is fed at points that stand for the chip's bumps. The file is generated
 # from the top's power grid and committed, because the sign-off configuration includes it.
@@ -94,7 +99,7 @@ ci: mutants xcheck partition-timing partition-check partition-placed-check early
 # gives the views that the top reads. Sign-off then runs on the partition and on the top, and the
 # project's own checks follow. Every step runs even when one before it failed, and the target fails
 # at the end if any did.
-OWN_CHECKS = xcheck targets partition-scan-inputs partition-scan-check partition-clock-record top-scan-check \
+OWN_CHECKS = xcheck targets partition-scan-inputs top-scan-inputs partition-scan-check partition-clock-record top-scan-check \
   flat-timing clock-record
 signoff:
 	$(MAKE) partition-views

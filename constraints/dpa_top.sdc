@@ -51,6 +51,10 @@ set_load 5.0 $outputs
 set scan_endpoints [concat [get_pins u_part*/scan_in*] $scan_outputs]
 if {$::timing_mode eq "func"} {
   set_false_path -to $scan_endpoints
+  # The top's own chains start at scan_in ports too, at the scan input of a top flop, which scan_en
+  # at 0 holds on its functional input (proved by make top-scan-inputs). Their setup is checked in the
+  # shift mode; the hold check stays, since the ports are clocked.
+  set_false_path -setup -from $scan_inputs
 }
 if {$::timing_mode eq "flow"} {
   set_false_path -setup -to $scan_endpoints

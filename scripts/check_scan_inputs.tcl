@@ -1,7 +1,9 @@
-# SCAN INPUTS OF THE PARTITION
-# Proves the top's functional-mode false path to the partitions' scan inputs: every cell that a scan_in
-# port reaches, through buffers and inverters, is the scan input of a scan flop whose scan enable comes
-# from scan_en, so with scan_en held at 0 no scan_in pin reaches a register.
+# SCAN INPUTS
+# Proves the functional-mode false paths from the scan inputs. On the partition: every cell that a
+# scan_in port reaches, through buffers and inverters, is the scan input of a scan flop whose scan
+# enable comes from scan_en, so with scan_en held at 0 no scan_in pin reaches a register. On the top
+# (SCAN_PARTITIONS=1) a scan_in port may also reach a partition's scan_in pin, which the partition's
+# own run of this script covers, and the top's own scan flops are held to the same rule.
 read_db $::env(SCAN_ODB)
 set block [ord::get_db_block]
 set misses 0
@@ -36,8 +38,10 @@ proc source_port {net} {
   return ""
 }
 
+set partitions [expr {[info exists ::env(SCAN_PARTITIONS)] && $::env(SCAN_PARTITIONS)}]
 set ports 0
 set loads 0
+set partition_loads 0
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]]} continue
   incr ports
@@ -54,8 +58,12 @@ foreach bterm [$block getBTerms] {
         lappend pending [$output getNet]
         continue
       }
-      incr loads
       set pin [[$iterm getMTerm] getName]
+      if {$partitions && [[$inst getMaster] getName] eq "dpa_partition" && [string match scan_in* $pin]} {
+        incr partition_loads
+        continue
+      }
+      incr loads
       set enable [$inst findITerm SE]
       if {$pin ne "SI" || $enable eq "NULL" || [source_port [$enable getNet]] ne "scan_en"} {
         puts "FAIL [$bterm getName] reaches [$inst getName]/$pin"
@@ -65,8 +73,8 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-if {$ports == 0 || $loads < $ports || $misses > 0} {
-  puts "SCAN INPUTS FAIL: $ports ports, $loads scan inputs reached, $misses other loads"
+if {$ports == 0 || $loads + $partition_loads < $ports || $misses > 0 || ($partitions && $loads == 0)} {
+  puts "SCAN INPUTS FAIL: $ports ports, $loads scan inputs and $partition_loads partition scan inputs reached, $misses other loads"
   exit 1
 }
-puts "SCAN INPUTS PASS: $ports ports reach $loads scan inputs, each enabled by scan_en"
+puts "SCAN INPUTS PASS: $ports ports reach $loads scan inputs, each enabled by scan_en, and $partition_loads partition scan inputs"

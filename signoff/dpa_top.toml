@@ -44,3 +44,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the chains stitched after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["in_keep[0]"]
+reason = "in_keep is a prefix of 1 to 64 bytes (Ampthill-DPA interface, data beats), so bit 0 is set on every data beat; the ingress finds the last valid byte by a binary search over bits 1 to 63 and never reads bit 0"
+
