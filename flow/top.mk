@@ -24,12 +24,13 @@ TOP_SYNTH_INPUTS = VERILOG_FILES SDC_FILE ADDITIONAL_LIBS ADDITIONAL_LEFS DONT_U
 TOP_FLOORPLAN_INPUTS = PRE_FLOORPLAN_TCL POST_FLOORPLAN_TCL IO_CONSTRAINTS MACRO_PLACEMENT_TCL PDN_TCL \
   MACRO_PLACE_HALO MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y MIN_ROUTING_LAYER MAX_ROUTING_LAYER CORNERS \
   SLOW_LIB_FILES FAST_LIB_FILES LAYER_PARASITICS_FILE
-TOP_PLACE_INPUTS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN DETAIL_PLACEMENT_ARGS
+TOP_PLACE_INPUTS = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN POST_GLOBAL_PLACE_TCL DETAIL_PLACEMENT_ARGS SLEW_MARGIN CAP_MARGIN
 TOP_CTS_INPUTS = SCAN_STITCH_TCL PRE_CTS_TCL POST_CTS_TCL TOP_SDC SKIP_CTS_REPAIR_TIMING CTS_ARGS CTS_BUF_LIST CTS_BUF_DISTANCE \
   CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN
 TOP_GRT_INPUTS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL FASTROUTE_TCL ROUTING_LAYER_ADJUSTMENT GLOBAL_ROUTE_ARGS \
   SKIP_INCREMENTAL_REPAIR
 TOP_ROUTE_INPUTS = DETAILED_ROUTE_ARGS PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL FILL_CELLS
+TOP_ECO_INPUTS = HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN FILL_CELLS RCX_RULES CORNERS
 TOP_FINAL_INPUTS = PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL RCX_RULES GDS_FILES ADDITIONAL_GDS
 
 define top-digest
@@ -38,7 +39,7 @@ define top-digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final views
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final views
 
 $(TOP_STAMPS)/synth.sha: dpa-flow-force
 	$(call top-digest,$(TOP_SYNTH_INPUTS),/dev/null)
@@ -58,6 +59,9 @@ $(TOP_STAMPS)/grt.sha: $(TOP_STAMPS)/cts.sha dpa-flow-force
 
 $(TOP_STAMPS)/route.sha: $(TOP_STAMPS)/grt.sha dpa-flow-force
 	$(call top-digest,$(TOP_ROUTE_INPUTS),$<)
+
+$(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/route.sha dpa-flow-force
+	$(call top-digest,$(TOP_ECO_INPUTS),$< flow/top/eco.tcl)
 
 $(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/route.sha dpa-flow-force
 	$(call top-digest,$(TOP_FINAL_INPUTS),$<)
@@ -100,6 +104,16 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha $(TOP_STAMPS)/grt.done
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
+# ECO: the last slew, capacitance and hold misses, repaired on the routed database with extracted
+# parasitics (flow/top/eco.tcl), into 5_4_eco.odb. It is not yet in the chain to the final stage, which
+# reads 5_route.odb: it routes the whole top again, and it has not been run through on a routed
+# database. Success is judged by the database that the script writes last.
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha $(TOP_STAMPS)/route.done
+	rm -f $(TOP_RESULTS)/5_4_eco.odb
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(TOP_RESULTS)/5_4_eco.odb
+	touch $@
+
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha $(TOP_STAMPS)/route.done
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
@@ -111,6 +125,7 @@ top-place: $(TOP_STAMPS)/place.done
 top-cts: $(TOP_STAMPS)/cts.done
 top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
+top-eco: $(TOP_STAMPS)/eco.done
 top-final: $(TOP_STAMPS)/final.done
 
 # PARTITION VIEWS

@@ -76,10 +76,20 @@ export GPL_TIMING_DRIVEN = 0
 # placer diverged (GPL-0305), so it is left out.
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# The top's flops and clock gates are taken into the centre after global placement.
+export POST_GLOBAL_PLACE_TCL = $(TOP_HOME)/centre_registers.tcl
+
 # repair_design places the repeaters of the outer links along their Steiner routes, over the inner
-# partitions. The detailed placer may move them up to 100 um across and 70 um up or down, so that they
-# reach a channel.
-export DETAIL_PLACEMENT_ARGS = -max_displacement {100 70}
+# partitions, and those of the scan nets to the far partitions over the outer ones. The detailed placer
+# may move them up to 150 um across and 70 um up or down, so that they reach a channel or an edge: with
+# 100 um, twelve scan repeaters over u_part3 found no row (DPL-0034, run top-p4).
+export DETAIL_PLACEMENT_ARGS = -max_displacement {150 70}
+
+# Every repair_design keeps 20% of the slew and capacitance limits in hand. Repaired to the limits at
+# global route, 530 pins were over the slew limit once the centre's nets had been routed round each
+# other (run top-final1, worst 667 ps against 320).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # CLOCK TREE
 # The top's own chains are stitched, and the partitions and staging SRAMs come off the clock net, before
@@ -93,6 +103,11 @@ export POST_CTS_TCL = $(TOP_HOME)/post_tree.tcl
 export TOP_SDC = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export HOLD_SLACK_MARGIN = 10
+# Leaves of at most 20 sinks within 20 um. With the tree builder's own clustering, gated branches of
+# 128 registers had leaves 40 um from their sinks, and 41 register clock pins were over sign-off's
+# 60 ps clock slew at TT (run top-signoff1, worst 168 ps on a merge receive register).
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 20
 
 # GLOBAL ROUTE
 # Over the partitions the global router counts no vertical track in the gcell rows under the M8 straps,

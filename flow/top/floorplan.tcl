@@ -23,6 +23,7 @@ set east_edge 4.0
 set channel 11.8               ;# between the two partitions of a pair, at most 12 um once on track
 set centre 130.0               ;# between the inner partitions
 set sram_gap 8.0               ;# inner partition to its staging SRAMs
+set stack_gap 1.08             ;# four rows between the two SRAMs of a stack
 set die_width [expr {$west_edge + $east_edge + 4 * $partition_width + 2 * $channel + $centre}]
 
 set core_south $core_margin
@@ -49,7 +50,9 @@ set centre_east [expr {$centre_west + $centre}]
 set middle [expr {$die_width / 2}]
 set input_sram_x [expr {$centre_west + $sram_gap}]
 set output_sram_x [expr {$centre_east - $sram_gap - $sram_width}]
-set sram_y [list $core_south [expr {$core_south + $sram_height}]]
+# The two SRAMs of a stack stand four rows apart. Abutted, the router left two M4 spacing violations
+# between the upper SRAM's read data pins and the lower SRAM's obstruction (run top-route1).
+set sram_y [list $core_south [expr {$core_south + $sram_height + $stack_gap}]]
 
 # DIE AND CORE
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]

@@ -58,7 +58,9 @@ proc upper_driver {inst} {
 # TRUNK
 # Each pair of partitions gets a tap midway between its clock pins, so its two arms are equally long.
 # The branch drivers stand at the clock port, where the register tree also starts, and each drives
-# one long wire to its tap.
+# one long wire to its tap. The tap is two buffers side by side, one for each arm: with one BUFx16f
+# driving both arms and both partition pins (49 fF), the pins' slews were 77 to 140 ps at TT against
+# sign-off's 60 ps clock slew limit (run top-signoff1).
 set port_box [[lindex [$clock_net getBTerms] 0] getBBox]
 set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $units}]
 set row_y [expr {[[$block getCoreArea] yMax] / double($units) - 1.0}]
@@ -70,19 +72,23 @@ set ordered [lsort -real -index 0 $ordered]
 set trunk_nets {}
 foreach side {west east} pair [list [lrange $ordered 0 1] [lrange $ordered 2 3]] offset {-1.5 1.5} {
   set branch [add_clock_buffer clkbuf_trunk_$side clk_trunk_$side BUFx24_ASAP7_75t_L [expr {$port_x + $offset}] $row_y $clock_net]
+  lappend trunk_nets $branch
   set tap_x [expr {([lindex $pair 0 0] + [lindex $pair 1 0]) / 2.0}]
   set tap_y [expr {[lindex [pin_centre [lindex $pair 0 1]] 1] - 2.0}]
-  set tap [add_clock_buffer clkbuf_tap_$side clk_tap_$side BUFx16f_ASAP7_75t_L $tap_x $tap_y $branch]
-  foreach entry $pair {
+  foreach entry $pair arm {0 1} shift {-1.0 1.0} {
+    set tap [add_clock_buffer clkbuf_tap_${side}_$arm clk_tap_${side}_$arm BUFx24_ASAP7_75t_L \
+      [expr {$tap_x + $shift}] $tap_y $branch]
     [lindex $entry 1] connect $tap
+    lappend trunk_nets $tap
   }
-  lappend trunk_nets $branch $tap
   puts [format "Tap %s at %.1f um for %s" $side $tap_x \
     [join [lmap entry $pair {[[lindex $entry 1] getInst] getName}] " and "]]
 }
 
-# Double width and spacing on the upper layers. The global router keeps every clock net on M6 and M7.
-create_ndr -name clock_trunk -width {M6 *2 M7 *2} -spacing {M6 *2 M7 *2}
+# Wide wires at double spacing on the upper layers. The plan asks for double width, but the deck
+# forbids even multiples of the minimum width on M6 and M7 (M6.W.3 and M7.W.3: 10 markers on the
+# trunk in sign-off's drc of top-final1), so the trunk takes three times the width.
+create_ndr -name clock_trunk -width {M6 *3 M7 *3} -spacing {M6 *2 M7 *2}
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

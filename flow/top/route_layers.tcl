@@ -1,5 +1,5 @@
 # CLOCK LAYERS
-# The trunk's branch and tap nets stay on M6 and M7, above the partitions' own layers. Every other clock
+# The trunk's branch and arm nets stay on M6 and M7, above the partitions' own layers. Every other clock
 # net is routed as a signal on M2 to M7: with the local tree's 1,100 nets held on M6 and M7 as well, the
 # global route overflowed on 1,000 to 1,700 edges over the inner partitions (run top-grt1).
 set ::trunk_nets {}
@@ -13,8 +13,8 @@ foreach net [[ord::get_db_block] getNets] {
   lappend ::clock_nets [$net getName]
   $net setSigType SIGNAL
 }
-if {[llength $::trunk_nets] != 4} {
-  error "route layers: expected 4 trunk nets, found [llength $::trunk_nets]"
+if {[llength $::trunk_nets] != 6} {
+  error "route layers: expected 6 trunk nets (2 branches, 4 arms), found [llength $::trunk_nets]"
 }
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
 
@@ -22,7 +22,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 # The global router drops a net's rule when it crosses an edge that stays over capacity, and then runs
 # all its overflow iterations again, once for each such net. With a rule on each of the tree's 300 nets
 # that did not end (run top-grt2). The rules are therefore taken off before global routing. The trunk
-# gets its double width and spacing back before the repair that follows, and the local tree keeps the
+# gets its wide wires and double spacing back before the repair that follows, and the local tree keeps the
 # default rule.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} {
