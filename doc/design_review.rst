@@ -63,7 +63,7 @@ Plan cases
    * - R10
      - The top's link registers hung on a local tree from the clock entry and the partitions' on the trunk at their clock port, with about 460 ps of unshared path on each side. At 5% OCV this costs 46 ps at SS and 25 ps at FF, and an inner down-link misses hold by about 35 ps. A fix on the partition side would land in all four instances.
      - medium
-     - The top's link registers hang on the trunk branch of their partition pair. Link hold is repaired in the top, in both directions.
+     - The top's link registers hang on the trunk branch of their partition pair. Link hold is repaired in the top, in both directions. Not built so far: the link registers hang on the top's local tree, and link hold is repaired in the top by buffers.
      - Flat timing at SS and FF, with hold checked on every path between the partitions and the top.
    * - R11
      - With 20 mW of staging SRAMs in the centre (1.6 W/mm²) and one feed point per bump at 50 µm, the drop came to 2.7% against the 2% planned. The drop inside a stock block is about 0.2% against the 1% reserved for it.

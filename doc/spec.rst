@@ -337,14 +337,14 @@ plain channel between a pair                at most 12 um       drawn at 11.8 um
 top centre                                  130 um              staging SRAMs (33.25 um each) and 24,500 cells
 ==========================================  ==================  =============================================
 
-In the partition the six lane SRAMs stand in one row along the south edge, flush with the core edge, as three facing pairs, and each lane's loop logic lies north of its SRAM. The link pins are on the east edge above the SRAM row, the clock pin at the middle of the north edge, and the scan pins in the west third of the north edge, so the partitions offer their scan nets to the routing channel north of them. In the centre the two input SRAMs are stacked on the west side (MY, pins facing east) and the two output SRAMs on the east side (R0, pins facing west), with the distributor, merge and port registers between them. The input stream pins lie west of the clock pin and the output pins east of it.
+In the partition the six lane SRAMs stand in one row along the south edge, flush with the core edge, as three facing pairs, and each lane's loop logic lies north of its SRAM. The link pins are on the east edge above the SRAM row, the clock pin at the middle of the north edge, and the scan pins in the west third of the north edge, so the partitions offer their scan nets to the routing channel north of them. In the centre the two input SRAMs are stacked on the west side (MY, pins facing east) and the two output SRAMs on the east side (R0, pins facing west), each stack with four rows between its SRAMs, and with the distributor, merge and port registers between them. The input stream pins lie west of the clock pin and the output pins east of it.
 
 The plan's 680 um strip assumed partitions of about 132 um and a centre of 110 um. The partition's 32,000 cells need 141 um of core at 54%, and at 110 um the top's 24,500 cells could not be placed beside the staging SRAMs, so the strip is 746.9 um, a ratio of 5.7 to 1.
 
 Clocking
 --------
 
-The clock enters at the middle of the north edge. The top builds its own trunk, one branch west to a tap midway between the clock pins of ``u_part0`` and ``u_part1`` and one east to the matching tap of ``u_part2`` and ``u_part3``, with equal-length branches from each tap, routed on M6 and M7 at double width and spacing. The top's own registers and the staging SRAMs hang on a local tree from the entry. The top's link registers of ``u_part0`` and ``u_part1`` hang on the west branch and those of ``u_part2`` and ``u_part3`` on the east branch, so that each link shares the trunk up to its branch and OCV acts only on the rest.
+The clock enters at the middle of the north edge. The top builds its own trunk, one branch west to a tap midway between the clock pins of ``u_part0`` and ``u_part1`` and one east to the matching tap of ``u_part2`` and ``u_part3``, with equal-length arms from each tap, each arm driven by a buffer of its own at the tap. The trunk is routed on M6 and M7 at double spacing and three times the minimum width: the plan's double width is an even multiple of the minimum width, which the deck forbids on these layers. The top's own registers, clock gates and staging SRAMs stay in the centre and hang on a local tree from the entry, behind a delay chain at the port that matches them to the partition registers; the chain is set after the tree and again after global routing, against the routed trunk. The plan hangs the top's link registers of ``u_part0`` and ``u_part1`` on the west branch and those of ``u_part2`` and ``u_part3`` on the east branch, so that each link shares the trunk up to its branch and OCV acts only on the rest; they hang on the local tree instead, which is an open deviation.
 
 =============================================  ===========================
 segment (SS)                                   target
@@ -369,3 +369,5 @@ RTL freeze
 ----------
 
 The RTL of both levels is frozen at the RTL of commit ed42dc1, the last RTL change, since which the partition has been routed and signed off and the top built on it. From the freeze on, every RTL change names its reason (a report, a review finding or a failing test) in its commit and in the design review record.
+
+One change is due and not yet made. The top's gate-level simulation (sign-off runs top-signoff2 to top-signoff4) stops in the first cycle at the action-queue assertion of ``dpa_action``, because the partitions, simulated there as their RTL, receive a registered reset that starts at a random value in two-state runs. The queue check of ``dpa_action`` and the credit check of ``dpa_link_rx`` are to wait for the first reset. Synthesized, that change alters the partition's netlist, so it is made together with the partition's next rebuild.

@@ -26,3 +26,19 @@ top-route1,f0fb028,dpa_top,detailed route,,,,227,2,,,database of top-grt8; 46 mi
 top-final1,f0fb028,dpa_top,final,-7.4,-7.4,-22.2,,2,5208.4,,flat timing on the flow's extraction: SS setup -7.4 ps into u_part3; hold -22.5 ps SS and -22.2 ps FF (30 endpoints) on up-links of u_part2 and u_part3; 530 slew misses; not signed off
 top-signoff1,601dfd2,dpa_top,signoff (partial),-11.1,,-22.2,,2,5208.4,,SIGNOFF FAIL; 11 groups pass; ir 2.10%; 217.3 mW; clock skew 238.5 ps; clock slew 274 ps; 530 slew misses; benches drc lvs equiv left out
 top-flat1,601dfd2,dpa_top,flat timing (flow extraction),-7.4,-7.4,-22.2,,,,,both levels flat in sta on 6_final netlists and SPEFs; hold misses on up-links of u_part2 and u_part3; clock record insertion 685.3 ps SS; skew 313.7 ps SS 220.1 ps FF
+top-signoff2,b0b6ced,dpa_top,signoff (whole),-11.1,,-22.2,,2,5208.4,,SIGNOFF FAIL on top-final1; 22 groups pass; gatesim 0 of 24 (partition RTL assertion before reset); drc M6.W.3 and M7.W.3 on the trunk's double width; structure in_keep[0]; record missing
+top-p3,working tree,dpa_top,global place (stopped),,,,,,,,soft blockages west and east of the centre; overflow held at 0.36 to 0.40 from iteration 600 to 2400
+top-p4,working tree,dpa_top,detailed place (failed),,,,,,,,registers moved into the centre after global placement; DPL-0034 on 12 scan repeaters over u_part3 at 100 um displacement
+top-p5,working tree,dpa_top,place,,,,,,,,140 flops and clock gates moved into the centre; legalisation 2.1 um average 134.9 um worst
+top-cts5,working tree,dpa_top,cts,42.0,0,8.0,,,5282.2,,leaves of 20 sinks within 20 um; 7 delay buffers at the port; top registers 449.6-529.1 ps SS; partition pins 204.9-207.4 ps; 2380 hold buffers 4.60%; trunk at double width (stopped at global route)
+top-eco0,working tree,dpa_top,eco on top-route1 (stopped),1.6,,-27.9,,,,,614 repair and 213 hold buffers in 16 s; detailed router rerouted every net over the old wires (671147 violations at 20% of its first pass)
+top-cts6,working tree,dpa_top,cts,42.0,0,8.0,,,5282.2,,as top-cts5 with the trunk at three times the minimum width on M6 and M7
+top-grt9,e1e5cd8 (before the EST-0104 fix),dpa_top,global route (failed),,,,219,,,,routed trunk put the top registers 91.9 ps behind the partition registers; 3 delay buffers taken out (-16.2 ps left); repair_design stopped on EST-0104
+top-grt10,e1e5cd8,dpa_top,global route,36.8,0,6.8,219,,5480.3,,3 delay buffers out of the port chain (top registers 91.9 then 16.2 ps behind the partition registers); 1209 repair and 132 hold buffers; 2512 hold buffers 4.68%; about 100 pins over the slew limit at SS; partition pins 126.8-139.0 ps; top registers 380.9-511.5 ps
+top-route2,e1e5cd8,dpa_top,detailed route,,,,219,0,,,database of top-grt10; 0 router violations after the 7th iteration; 36 min at 12 threads; 22.5 GB
+top-final2,e1e5cd8,dpa_top,final,31.1,0,,,0,5286.8,,flow report (two corners in one session): setup +31.1 ps; 201 slew and 0 capacitance violations; GDS 126 MB with the partitions merged
+top-signoff3,e1e5cd8,dpa_top,signoff (whole),36.4,,0.5,,0,5286.8,,--record; SIGNOFF FAIL with 25 groups passing; slack drc lvs routing ir pass; fails gatesim (partition RTL assertion) crossings (scan inputs now asynchronous in func mode) clocks (3 pins over 60 ps at TT) electrical (201 slew pins at SS); 217.0 mW
+top-crossings,working tree,dpa_top,signoff --only crossings,,,,,,,,static crossing listed for the scan inputs in the functional mode; crossings pass
+top-flat2,e1e5cd8,dpa_top,flat timing (sign-off parasitics),34.3,0,-2.4,,,,,func and shift; FF hold -2.4 ps on 2 down-links into u_part1; clock record insertion 514.0 ps SS 354.9 ps FF; skew 138.3 ps SS 127.3 ps FF; in-context latency 273.9-279.6 ps
+top-signoff4,this commit's configuration (flow e1e5cd8),dpa_top,signoff (whole),36.4,,0.5,,0,5286.8,,SIGNOFF OPEN with 27 groups passing; open gatesim clocks electrical (signoff/pending); record 19 of 19 within 2% of top-signoff3
+top-eco1,e1e5cd8,dpa_top,eco on top-route2 (stopped),31.1,,0.5,,,,,201 slew misses before; 442 found with 20% margin; 392 repair and 51 hold buffers; whole-top detailed route 16137 then 2691 then 2123 violations after its first three passes (route2 had 2127 after its third); stopped in the fourth for time

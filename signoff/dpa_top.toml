@@ -50,3 +50,10 @@ what = "unread_input"
 names = ["in_keep[0]"]
 reason = "in_keep is a prefix of 1 to 64 bytes (Ampthill-DPA interface, data beats), so bit 0 is set on every data beat; the ingress finds the last valid byte by a binary search over bits 1 to 63 and never reads bit 0"
 
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_part*.scan_in"]
+modes = ["func"]
+reason = "the scan inputs carry data only while scan_en is high, in the shift mode; in the functional mode scan_en at 0 holds every scan flop of both levels on its functional input (make partition-scan-inputs, make top-scan-inputs), so the functional mode leaves the scan inputs' setup out and the partitions' scan pins never capture them"
+
