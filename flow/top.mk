@@ -13,6 +13,10 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 # stage repeats exactly.
 TOP_ROUTE_CORES = 12
 
+# The ECO routes the whole top again on 6 threads, so that it can run beside another block's flow on a
+# machine of 15 cores. The count is fixed, so that the stage repeats exactly.
+TOP_ECO_CORES = 6
+
 TOP_RESULTS = $(TOP_WORK)/results/asap7/dpa_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps/dpa_top
 
@@ -30,7 +34,8 @@ TOP_CTS_INPUTS = SCAN_STITCH_TCL PRE_CTS_TCL POST_CTS_TCL TOP_SDC SKIP_CTS_REPAI
 TOP_GRT_INPUTS = PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL FASTROUTE_TCL ROUTING_LAYER_ADJUSTMENT GLOBAL_ROUTE_ARGS \
   SKIP_INCREMENTAL_REPAIR
 TOP_ROUTE_INPUTS = DETAILED_ROUTE_ARGS PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL FILL_CELLS
-TOP_ECO_INPUTS = HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN FILL_CELLS RCX_RULES CORNERS
+TOP_ECO_INPUTS = HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN FILL_CELLS RCX_RULES CORNERS DETAIL_PLACEMENT_ARGS \
+  DONT_USE_CELLS
 TOP_FINAL_INPUTS = PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL RCX_RULES GDS_FILES ADDITIONAL_GDS
 
 define top-digest
@@ -63,7 +68,7 @@ $(TOP_STAMPS)/route.sha: $(TOP_STAMPS)/grt.sha dpa-flow-force
 $(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/route.sha dpa-flow-force
 	$(call top-digest,$(TOP_ECO_INPUTS),$< flow/top/eco.tcl)
 
-$(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/route.sha dpa-flow-force
+$(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/eco.sha dpa-flow-force
 	$(call top-digest,$(TOP_FINAL_INPUTS),$<)
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sha
@@ -104,17 +109,19 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha $(TOP_STAMPS)/grt.done
 	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# ECO: the last slew, capacitance and hold misses, repaired on the routed database with extracted
-# parasitics (flow/top/eco.tcl), into 5_4_eco.odb. It is not yet in the chain to the final stage, which
-# reads 5_route.odb: it routes the whole top again, and it has not been run through on a routed
-# database. Success is judged by the database that the script writes last.
+# ECO: the last slew, capacitance, clock slew and hold misses, repaired on the routed database with
+# extracted parasitics (flow/top/eco.tcl). It reads 5_3_fillcell.odb, which it never writes, and its
+# 5_4_eco.odb becomes the route stage's 5_route.odb, which the final stage reads. Success is judged by
+# the database that the script writes last.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha $(TOP_STAMPS)/route.done
-	rm -f $(TOP_RESULTS)/5_4_eco.odb
-	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc
+	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(TOP_RESULTS)/5_4_eco.odb
+	cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_route.sdc
 	touch $@
 
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha $(TOP_STAMPS)/route.done
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.sha $(TOP_STAMPS)/eco.done
 	$(TOP_ORFS) do-finish
 	$(TOP_ORFS) do-gds
 	touch $@

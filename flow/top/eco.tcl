@@ -1,20 +1,26 @@
 # ECO ON THE ROUTED TOP
-# The last slew, capacitance and hold misses are repaired on the routed database, with the parasitics
-# extracted from its wires rather than estimated. The script reads the route stage's 5_route.odb and
-# writes 5_4_eco.odb, which the final stage does not read yet. A database without misses is written
-# as it is. Otherwise only new and resized cells move, the global router routes the changed nets
-# again, and the detailed router routes every signal net again from the guides. Asked to route only
-# the nets whose wires were taken off, the detailed router routed all of them again over their old
-# wires (671,147 violations a fifth of the way through its first pass, on the database of run
-# top-route1), so every signal net loses its wires first.
+# The last slew, capacitance, clock slew and hold misses are repaired on the routed database, with the
+# parasitics extracted from its wires rather than estimated. The script reads the route stage's
+# 5_3_fillcell.odb, which it never writes, and writes 5_4_eco.odb, which the make rule then makes the
+# route stage's result (5_route.odb) for the final stage. A database without misses is written as it
+# is. Otherwise only new and resized cells move, the global router routes the changed nets again, and
+# the detailed router routes every signal net again from the guides. Asked to route only the nets whose
+# wires were taken off, the detailed router routed all of them again over their old wires (671,147
+# violations a fifth of the way through its first pass, on the database of run top-route1), so every
+# signal net loses its wires first.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design 5_3_fillcell.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set corners $::env(CORNERS)
 
+# The extracted parasitics stand for every net that the repair leaves alone. A net that it changes is
+# estimated from placement: without an estimate set, the repair took new and changed nets as having no
+# wire (EST-0027), and 392 repeaters on the long links came out too small for their routed wires (run
+# top-eco2: 395 slew and 136 capacitance misses and setup -218.5 ps after routing).
 proc extract {name} {
   global corners
+  estimate_parasitics -placement
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   set spef $::env(RESULTS_DIR)/$name.spef
@@ -25,17 +31,55 @@ proc extract {name} {
   }
 }
 
+# Sign-off holds every register, clock gate and macro clock pin to 60 ps of slew at TT. On the top's
+# leaf nets the slew is set by the wire, and the slow corner reads within 3 ps of TT (run top-signoff4's
+# database: 142.4 ps at SS against 139.4 ps at TT on the worst pin), so the slow corner is read with
+# 5 ps in hand.
+set clock_slew_limit 55.0
+
+# Register and clock gate clock pins, which sign-off counts. The trunk's ends at the partitions' and
+# SRAMs' clock pins read 110 to 114 ps at SS here, within 60 ps at TT, and are left to the trunk.
+proc clock_sinks {} {
+  return [get_pins -quiet -hierarchical */CLK]
+}
+
+# Clock sink pins over the limit, by the net that drives them
+proc clock_slew_misses {} {
+  global clock_slew_limit
+  set misses {}
+  foreach pin [clock_sinks] {
+    if {[get_property $pin direction] ne "input"} continue
+    # In the user time unit, ps for this kit
+    set slew [get_property $pin slew_max]
+    if {$slew > $clock_slew_limit} {
+      dict lappend misses [get_full_name [get_nets -of_objects $pin]] [list [get_full_name $pin] $slew]
+    }
+  }
+  return $misses
+}
+
 proc summary {label} {
   puts "ECO $label:"
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
   report_tns -digits 1
   puts "ECO $label: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+  set misses [clock_slew_misses]
+  set pins 0
+  foreach net [dict keys $misses] {
+    foreach miss [dict get $misses $net] {
+      lassign $miss pin slew
+      incr pins
+      puts [format "ECO %s: clock pin %s %.1f ps on %s" $label $pin $slew $net]
+    }
+  }
+  puts "ECO $label: $pins clock pins over $::clock_slew_limit ps"
+  return $pins
 }
 
 extract 5_eco_before
-summary "before"
-set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set clock_misses [summary "before"]
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $clock_misses}]
 if {[worst_slack -min] < 0} {
   incr misses
 }
@@ -43,8 +87,8 @@ if {[worst_slack -max] < 0} {
   incr misses
 }
 if {$misses == 0} {
-  puts "ECO: no slew, capacitance, setup or hold miss; the routed database is kept"
-  orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+  puts "ECO: no slew, capacitance, clock slew, setup or hold miss; the routed database is kept"
+  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
   puts "ECO done"
   exit
@@ -61,9 +105,41 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# CLOCK SLEW
+# A leaf net whose far sinks see a slow edge gets a buffer beside them, which drives those sinks alone.
+# The buffer's delay moves them later by a few ps; hold repair below follows it.
+set units [$block getDbUnitsPerMicron]
+set index 0
+set misses [clock_slew_misses]
+foreach net_name [dict keys $misses] {
+  set pins {}
+  set xs 0.0
+  set ys 0.0
+  foreach miss [dict get $misses $net_name] {
+    set pin [get_pins [lindex $miss 0]]
+    lappend pins $pin
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [[$iterm getInst] getBBox]
+    set xs [expr {$xs + ([$box xMin] + [$box xMax]) / 2.0 / $units}]
+    set ys [expr {$ys + ([$box yMin] + [$box yMax]) / 2.0 / $units}]
+  }
+  set count [llength $pins]
+  set location [list [expr {$xs / $count}] [expr {$ys / $count}]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pins \
+    -location $location -buffer_name clock_slew_buf_$index -net_name clock_slew_net_$index
+  # The new net is the one that now reaches the first load.
+  set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+  $net setSigType CLOCK
+  puts "ECO: clock slew buffer $index at $location for $count pins of $net_name, new net [$net getName]"
+  incr index
+}
+
 # REPAIR
-# repair_design keeps the margins of the earlier stages. Hold is repaired with the HB delay cells, as
-# after the tree and at global route.
+# repair_design keeps the margins of the earlier stages. Loading the database does not apply the flow's
+# dont-use list, which the flow's own steps set before each repair: without it, repair_design chose the
+# HB1xp67 delay cell as a repeater on a link of 80 fF (run top-eco2). Hold is then repaired with the HB
+# delay cells, as after the tree and at global route.
+set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 repair_timing_helper
@@ -80,7 +156,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+# The new repeaters of the outer links lie over the partitions, as in the flow, and take the flow's
+# displacement limit to reach a channel: with the default, 11 of them found no row (DPL-0034, run
+# top-eco3).
+detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -128,15 +207,32 @@ foreach net [$block getNets] {
 puts "ECO: wires of $unwired signal nets taken off for the detailed router"
 
 # DETAILED ROUTE
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log \
-  -verbose 1
+set drc_report $::env(REPORTS_DIR)/5_eco_drc.rpt
+file delete $drc_report
+detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
+# The router writes its last violations to the report; the ECO stops unless there are none.
+if {![file exists $drc_report]} {
+  error "ECO: the detailed router wrote no violation report"
+}
+set file [open $drc_report]
+set violations [regexp -all -line {^\s*violation type:} [read $file]]
+close $file
+if {$violations > 0} {
+  error "ECO: $violations routing violations remain (see $drc_report)"
+}
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
+puts "ECO: detailed route without violations"
 filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
-extract 5_eco_after
-summary "after"
-
+# The database is written before the extraction, as the flow's final stage does: extraction reorders a
+# routed net's wires in place, and that is not known to keep their shapes (OpenROAD issue 11471).
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+
+extract 5_eco_after
+summary "after"
 puts "ECO done"
