@@ -370,4 +370,4 @@ RTL freeze
 
 The RTL of both levels is frozen at the RTL of commit ed42dc1, the last RTL change, since which the partition has been routed and signed off and the top built on it. From the freeze on, every RTL change names its reason (a report, a review finding or a failing test) in its commit and in the design review record.
 
-One change is due and not yet made. The top's gate-level simulation (sign-off runs top-signoff2 to top-signoff4) stops in the first cycle at the action-queue assertion of ``dpa_action``, because the partitions, simulated there as their RTL, receive a registered reset that starts at a random value in two-state runs. The queue check of ``dpa_action`` and the credit check of ``dpa_link_rx`` are to wait for the first reset. Synthesized, that change alters the partition's netlist, so it is made together with the partition's next rebuild.
+One change is due and not yet made. The top's gate-level simulation (sign-off runs top-signoff2 to top-signoff4) stops in the first cycle at the action-queue assertion of ``dpa_action``, because the partitions, simulated there as their RTL, receive a registered reset that starts at a random value in two-state runs. The queue check of ``dpa_action`` and the credit check of ``dpa_link_rx`` are to wait for the first reset. Synthesized, that change alters the partition's netlist, so it is made together with the partition's next rebuild. A rebuild with it (run partition-rb1, in a separate work area) passed every partition check but IR drop, 0.555% against 0.5%, so the change also waits for a partition grid with more margin.
