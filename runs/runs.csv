@@ -51,3 +51,4 @@ top-flat3,e06139b,dpa_top,flat timing and clock record (sign-off parasitics),42.
 partition-rb1,cd2ce22 with the RTL change (separate work area; not landed),dpa_partition,signoff (whole),146.9,,3.1,,0,6896,,partition rebuilt with the RTL change for the top's gate-level simulation: 26 checks pass; ir FAIL 0.555% VDD and 0.547% VSS (limit 0.5%) at a buffer of the register clock tree; partition-final3 has 0.467%; not used
 top-clocks5,this commit's configuration (flow e06139b),dpa_top,signoff --only clocks electrical,,,,,,,,clock slew row removed from pending: clocks PASS 10 of 10; electrical open with 51 slew pins at SS as listed
 top-eco-grt,e06139b with a trial script,dpa_top,eco repair sized by the global route (stopped),,,,,,,,clock slew buffers after a whole global route: signal 8 in dpl pointOffMacro; before it: repair_design stopped with RSZ-0074 (no tree from the global routes for a net)
+partition-rb2,cd2ce22 with the RTL change and M5 straps at 2.7 um pitch (separate work area; not landed),dpa_partition,final and signoff --only ir,98.0,0,,,0,,,flow report setup +98.0 ps (partition-rb1 +149.0); 0 router violations; sign-off ir passes: 0.253% VDD and 0.214% VSS (limit 0.5%); the rest of sign-off not run

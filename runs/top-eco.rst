@@ -114,7 +114,9 @@ The change that makes the queue and credit checks wait for the first reset (due 
   fail drop/VDD: 0.55486 % (at most 0.5), 3.88 mV at clkbuf_3_4__f_clk_regs (102.438, 61.29)
   fail drop/VSS: 0.547 % (at most 0.5), 3.83 mV at clkbuf_3_4__f_clk_regs (102.438, 61.02)
 
-The landed partition (partition-final3) drops 0.467%, at another buffer of the same tree. The worst point lies 0.5 um from an M5 strap, and the neighbouring cells read 0.2 mV better, so the drop gathers under the register tree's large buffers rather than along the rails. The rebuild is not used: the grid needs more margin first (a trial with M5 straps at half the pitch was started at the end of this work and is not in these figures), and the RTL change waits for it, with the top's rebuild after it.
+The landed partition (partition-final3) drops 0.467%, at another buffer of the same tree. The worst point lies 0.5 um from an M5 strap, and the neighbouring cells read 0.2 mV better, so the drop gathers under the register tree's large buffers rather than along the rails. The hotspot sits in a cluster of the register tree's BUFx24 buffers: over twenty lie within 6 um of it, most of them leaves of lane 4's gated clocks. The rebuild is not used.
+
+A second rebuild with the same RTL change and the M5 straps at half the pitch (2.7 um in place of 5.4 um; run partition-rb2, separate work area) routed without a violation and passes sign-off's IR drop check alone (``signoff run --only ir``): 0.253% on VDD and 0.214% on VSS. Its flow report reads setup +98.0 ps, against +149.0 ps for partition-rb1, since the straps take M5 tracks. Its whole sign-off was not run, and it is not landed: the grid change and the RTL change go in together, with the partition's whole sign-off and the top's rebuild after them.
 
 Stage digests and a rerun stopped in synthesis
 ----------------------------------------------

@@ -41,7 +41,7 @@ The cell counts are the specification's estimates and stay off: six lanes are ne
 
 In the order we expect to take them:
 
-- Gate-level simulation of the top: the partitions are simulated as their RTL there, and their action-queue and credit assertions fire in the first cycle, because their reset is a registered copy from the top that starts at a random value in two-state runs. The fix (the checks wait for the first reset) changes the partition's synthesized netlist. The partition rebuilt with it in a separate work area (run partition-rb1) passed every check but IR drop, 0.555% against the partition's 0.5%, at a buffer of its register tree (the landed partition has 0.467%), so the partition's grid needs more margin before the fix goes in, and the top is rebuilt after it.
+- Gate-level simulation of the top: the partitions are simulated as their RTL there, and their action-queue and credit assertions fire in the first cycle, because their reset is a registered copy from the top that starts at a random value in two-state runs. The fix (the checks wait for the first reset) changes the partition's synthesized netlist. The partition rebuilt with it in a separate work area (run partition-rb1) passed every check but IR drop, 0.555% against the partition's 0.5%, at a buffer of its register tree (the landed partition has 0.467%), so the partition's grid needs more margin first. A second rebuild with the M5 straps at half the pitch (run partition-rb2, not landed) drops 0.253%, with setup +98.0 ps in its flow report; its whole sign-off, and the top's rebuild on it, come next.
 - Slew: 51 pins of the routed top over 320 ps at SS after the ECO (201 before), the worst 826 ps at the input of an outer link repeater. The ECO sizes its repeaters by the placement estimate, and the routed links over and round the partitions come out longer; the next step sizes them by the global route (run record "Top ECO in the chain", in `runs/`).
 - Skew: the partition alone spreads 106.8 ps at SS, over the 100 ps that both levels together may take; both levels give 134.3 ps.
 - The top's link registers hang on the local tree in the centre, not on the trunk branches as planned; insertion is within the limit.
