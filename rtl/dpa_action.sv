@@ -260,9 +260,19 @@ module dpa_action
 
   assign chunk_data = {entry_data[read_entry][59:12], 1'b0, entry_data[read_entry][11:0], 3'(LANE_INDEX)};
 
-  // Pushes are held back by queue_ready, so the queue never overflows.
+  // Pushes are held back by queue_ready, so the queue never overflows. The check waits for the first
+  // reset: a two-state simulation starts every register at a random value, and would otherwise see a
+  // full queue before reset has acted. The flag is for simulation only and is read by the check alone.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(push && queue_count == 3'(QUEUE_DEPTH) && !pop));
     end
   end

@@ -179,12 +179,12 @@ module dpa_link_rx
     assign entry[index] = stored;
   end
 
-  // The top sends a transfer only against a credit, which leaves an entry free for it.
-  always_ff @(posedge clk) begin
-    if (rst_n && config_write) begin
-      assert (!full[CONFIG_CREDITS - 1] || head_done);
-    end
-  end
+  // CREDIT CHECK
+  // The top sends a transfer only against a credit, which leaves an entry free for it. The check that
+  // no transfer meets a full last entry stands at the end of the module, behind a flag that waits for
+  // the first reset: a two-state simulation starts every register at a random value, and would
+  // otherwise see a full entry before reset has acted.
+
 
   // ITEM OFFER
   entry_t head;
@@ -215,5 +215,20 @@ module dpa_link_rx
   assign cfg_word = offer_low ? head.words[63:0] : head.words[127:64];
 
   assign config_free = head_done;
+
+  // Simulation only: set by the first reset and read by the credit check alone.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && config_write) begin
+      assert (!full[CONFIG_CREDITS - 1] || head_done);
+    end
+  end
 
 endmodule
