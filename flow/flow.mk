@@ -28,6 +28,7 @@ PARTITION_CTS_INPUTS = SCAN_STITCH_TCL PRE_CTS_TCL POST_CTS_TCL PARTITION_SDC SK
 PARTITION_GRT_INPUTS = MIN_ROUTING_LAYER MIN_CLK_ROUTING_LAYER ROUTING_LAYER_ADJUSTMENT GLOBAL_ROUTE_ARGS \
   FASTROUTE_TCL PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL SKIP_INCREMENTAL_REPAIR
 PARTITION_ROUTE_INPUTS = DETAILED_ROUTE_ARGS PRE_DETAIL_ROUTE_TCL POST_DETAIL_ROUTE_TCL FILL_CELLS
+PARTITION_ECO_INPUTS = RCX_RULES CORNERS SLOW_LIB_FILES FAST_LIB_FILES
 PARTITION_FINAL_INPUTS = PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL RCX_RULES GDS_FILES ADDITIONAL_GDS
 
 # The digest file is rewritten only when it differs, so its date moves with its content.
@@ -38,7 +39,7 @@ define partition-digest
 endef
 
 .PHONY: partition-synth partition-floorplan partition-place partition-cts partition-grt partition-route \
-  partition-final partition-views partition-timing partition-stage-timing partition-scan-check \
+  partition-eco partition-final partition-views partition-timing partition-stage-timing partition-scan-check \
   partition-clock-record partition-check dpa-flow-force
 dpa-flow-force:
 
@@ -60,7 +61,10 @@ $(PARTITION_STAMPS)/grt.sha: $(PARTITION_STAMPS)/cts.sha dpa-flow-force
 $(PARTITION_STAMPS)/route.sha: $(PARTITION_STAMPS)/grt.sha dpa-flow-force
 	$(call partition-digest,$(PARTITION_ROUTE_INPUTS),$<)
 
-$(PARTITION_STAMPS)/final.sha: $(PARTITION_STAMPS)/route.sha dpa-flow-force
+$(PARTITION_STAMPS)/eco.sha: $(PARTITION_STAMPS)/route.sha dpa-flow-force
+	$(call partition-digest,$(PARTITION_ECO_INPUTS),$< $(DPA_FLOW_ROOT)/flow/partition/eco_extract.tcl $(DPA_FLOW_ROOT)/flow/partition/eco.tcl)
+
+$(PARTITION_STAMPS)/final.sha: $(PARTITION_STAMPS)/eco.sha dpa-flow-force
 	$(call partition-digest,$(PARTITION_FINAL_INPUTS),$<)
 
 # STAGES
@@ -93,7 +97,21 @@ $(PARTITION_STAMPS)/route.done: $(PARTITION_STAMPS)/route.sha $(PARTITION_STAMPS
 	$(PARTITION_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(PARTITION_STAMPS)/final.done: $(PARTITION_STAMPS)/final.sha $(PARTITION_STAMPS)/route.done
+# ECO: pins over the slew limit on the routed partition get a faster threshold flavour of their driver
+# (flow/partition/eco.tcl), on the parasitics that flow/partition/eco_extract.tcl extracts in a session
+# of its own. The ECO reads 5_3_fillcell.odb, which it never writes, and its 5_4_eco.odb becomes the
+# route stage's 5_route.odb, which the final stage reads.
+$(PARTITION_STAMPS)/eco.done: $(PARTITION_STAMPS)/eco.sha $(PARTITION_STAMPS)/route.done
+	rm -f $(PARTITION_RESULTS)/5_4_eco.spef $(PARTITION_RESULTS)/5_4_eco.odb $(PARTITION_RESULTS)/5_4_eco.sdc
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(DPA_FLOW_ROOT)/flow/partition/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+	test -f $(PARTITION_RESULTS)/5_4_eco.spef
+	$(PARTITION_ORFS) run RUN_SCRIPT=$(DPA_FLOW_ROOT)/flow/partition/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(PARTITION_RESULTS)/5_4_eco.odb
+	cp $(PARTITION_RESULTS)/5_4_eco.odb $(PARTITION_RESULTS)/5_route.odb
+	cp $(PARTITION_RESULTS)/5_4_eco.sdc $(PARTITION_RESULTS)/5_route.sdc
+	touch $@
+
+$(PARTITION_STAMPS)/final.done: $(PARTITION_STAMPS)/final.sha $(PARTITION_STAMPS)/eco.done
 	$(PARTITION_ORFS) do-finish
 	$(PARTITION_ORFS) do-gds
 	touch $@
@@ -104,6 +122,7 @@ partition-place: $(PARTITION_STAMPS)/place.done
 partition-cts: $(PARTITION_STAMPS)/cts.done
 partition-grt: $(PARTITION_STAMPS)/grt.done
 partition-route: $(PARTITION_STAMPS)/route.done
+partition-eco: $(PARTITION_STAMPS)/eco.done
 partition-final: $(PARTITION_STAMPS)/final.done
 
 # HAND-OFF VIEWS
