@@ -58,6 +58,11 @@ if {$::timing_mode eq "func"} {
 }
 if {$::timing_mode eq "flow"} {
   set_false_path -setup -to $scan_endpoints
+  # As in the functional mode: the flow's merged mode runs at the functional period, at which the
+  # top's scan inputs are false (make top-scan-inputs); their setup is the shift mode's, at its own
+  # period. Timed here, the long scan-in links to the top's chains drew setup repair that sign-off
+  # does not ask for (-47.3 ps on scan_in[61] in an ECO trial on run top-eco4's database).
+  set_false_path -setup -from $scan_inputs
 }
 
 # PORT BUDGETS

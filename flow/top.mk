@@ -13,9 +13,9 @@ TOP_ORFS = $(MAKE) -C $(FLOW_HOME) \
 # stage repeats exactly.
 TOP_ROUTE_CORES = 12
 
-# The ECO routes the whole top again on 6 threads, so that it can run beside another block's flow on a
-# machine of 15 cores. The count is fixed, so that the stage repeats exactly.
-TOP_ECO_CORES = 6
+# The ECO routes the whole top again, on the route stage's 12 threads (78 minutes at 6 threads in run
+# top-eco4). The count is fixed, so that the stage repeats exactly.
+TOP_ECO_CORES = $(TOP_ROUTE_CORES)
 
 TOP_RESULTS = $(TOP_WORK)/results/asap7/dpa_top/base
 TOP_STAMPS = $(TOP_WORK)/stamps/dpa_top

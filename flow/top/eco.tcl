@@ -14,6 +14,19 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set corners $::env(CORNERS)
 
+# WIRES OF CHANGED NETS
+# The nets that the repair changes are estimated from placement, and the links that the ECO of run
+# top-eco4 buffered came out of routing far longer and more resistive than that estimate: detoured
+# round the partitions and along the north edge on the lower metals. Over the pins' Manhattan
+# distance, the six worst links had 1.2 to 2.3 times the estimate's resistance and 1.7 to 2.1 times
+# its capacitance, and 2.6 to 3.9 times its product (sign-off parasitics of run top-signoff5; net7416:
+# 12.1 kohm and 49.2 fF between repeaters 166 um apart). Their receivers read up to 826 ps of slew at
+# SS against the 320 ps limit. The ECO therefore estimates signal wires at twice the platform's
+# resistance and capacitance per micron (3.23151E-02 and 1.73323E-01 in its setRC.tcl), four times
+# the product, so that repeaters are spaced for the routed wire. Nets that the repair leaves alone keep
+# the extraction.
+set_wire_rc -signal -resistance 6.46302E-02 -capacitance 3.46646E-01
+
 # The extracted parasitics stand for every net that the repair leaves alone. A net that it changes is
 # estimated from placement: without an estimate set, the repair took new and changed nets as having no
 # wire (EST-0027), and 392 repeaters on the long links came out too small for their routed wires (run
@@ -138,11 +151,14 @@ foreach net_name [dict keys $misses] {
 # repair_design keeps the margins of the earlier stages. Loading the database does not apply the flow's
 # dont-use list, which the flow's own steps set before each repair: without it, repair_design chose the
 # HB1xp67 delay cell as a repeater on a link of 80 fF (run top-eco2). Hold is then repaired with the HB
-# delay cells, as after the tree and at global route.
+# delay cells, as after the tree and at global route. Setup is not repaired here: it passed by 41.3 ps
+# at sign-off before the ECO (run top-signoff5), the doubled wire estimate reads changed nets slower
+# than they route, and a setup move with the incremental global route open stopped the ECO on a trial
+# (GRT-0703, no segment connects to the pin position). The closing extraction reports setup.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
-repair_timing_helper
+repair_timing_helper -hold
 
 # PLACEMENT OF NEW AND RESIZED CELLS
 # Every cell that kept its master is locked while the detailed placer legalises the others.
