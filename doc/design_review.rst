@@ -79,7 +79,7 @@ Plan cases
 Cases from the requirements
 ---------------------------
 
-A later reading of the plan against the requirements found five more cases. The fix column gives the way the design answers each of them.
+A later reading of the plan against the requirements found five more cases, and the top's gate-level simulation a sixth. The fix column gives the way the design answers each of them.
 
 .. list-table::
    :header-rows: 1
@@ -115,3 +115,8 @@ A later reading of the plan against the requirements found five more cases. The 
      - medium
      - Host rule 4 has the host ignore the bit for two cycles after each beat of a stream.
      - ``slow_stream`` run, with beats of one stream back to back at the earliest cycle the rule allows.
+   * - S6
+     - At the top, the partitions' reset is a registered copy that starts at a random value in a two-state simulation, so a partition's action-queue and credit assertions can fire in the first cycle, before any reset has acted (gate-level simulation of the top, 0 of 24 runs, sign-off runs top-signoff4 and top-signoff5).
+     - low
+     - The queue check of ``dpa_action`` and the credit check of ``dpa_link_rx`` wait for the first reset (RTL change after the freeze, commit 5db74b4).
+     - ``gatesim`` of both levels in the whole sign-off runs (partition-final5 and the top's run after it).

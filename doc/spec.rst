@@ -370,4 +370,4 @@ RTL freeze
 
 The RTL of both levels is frozen at the RTL of commit ed42dc1, the last RTL change, since which the partition has been routed and signed off and the top built on it. From the freeze on, every RTL change names its reason (a report, a review finding or a failing test) in its commit and in the design review record.
 
-One change is due and not yet made. The top's gate-level simulation (sign-off runs top-signoff2 to top-signoff4) stops in the first cycle at the action-queue assertion of ``dpa_action``, because the partitions, simulated there as their RTL, receive a registered reset that starts at a random value in two-state runs. The queue check of ``dpa_action`` and the credit check of ``dpa_link_rx`` are to wait for the first reset. Synthesized, that change alters the partition's netlist, so it is made together with the partition's next rebuild. A rebuild with it (run partition-rb1, in a separate work area) passed every partition check but IR drop, 0.555% against 0.5%, so the change also waits for a partition grid with more margin.
+One change has been made since. The top's gate-level simulation (sign-off runs top-signoff2 to top-signoff5) stopped in the first cycle at the action-queue assertion of ``dpa_action``, because the partitions, simulated there as their RTL, receive a registered reset that starts at a random value in two-state runs. The queue check of ``dpa_action`` and the credit check of ``dpa_link_rx`` now wait for the first reset (commit 5db74b4; design review, case S6). Synthesized, the change alters the partition's netlist, so the partition was rebuilt with it, together with a denser M5 grid for the IR drop that the first rebuild missed (run partition-rb1), and the top after it (run record "Partition rebuilt for the top's gate-level simulation").

@@ -4,18 +4,18 @@ dpa_partition,bench_drain_cycles,22
 dpa_partition,bench_probe_latency_after,19
 dpa_partition,bench_probe_latency_before,28
 dpa_partition,bench_run_cycles,7247
-dpa_partition,cell_area_um2,6913.81
+dpa_partition,cell_area_um2,6890.84
 dpa_partition,core_area_um2,17206.9
 dpa_partition,die_area_um2,18361.9
 dpa_partition,excepted_endpoints,0
 dpa_partition,exceptions,2
-dpa_partition,hold_slack_ns,0.001593
+dpa_partition,hold_slack_ns,0.000361
 dpa_partition,period_ns,1.176
-dpa_partition,power_mw,43.4382
-dpa_partition,setup_slack_ns,0.133518
-dpa_partition,synth_cells,34727
+dpa_partition,power_mw,43.4222
+dpa_partition,setup_slack_ns,0.133691
+dpa_partition,synth_cells,34863
 dpa_partition,timed_endpoints,41368
-dpa_partition,wire_length_um,261997
+dpa_partition,wire_length_um,263741
 dpa_top,bench_bytes_per_cycle,24
 dpa_top,bench_drain_cycles,22
 dpa_top,bench_probe_latency_after,19
