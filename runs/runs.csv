@@ -52,3 +52,10 @@ partition-rb1,cd2ce22 with the RTL change (separate work area; not landed),dpa_p
 top-clocks5,this commit's configuration (flow e06139b),dpa_top,signoff --only clocks electrical,,,,,,,,clock slew row removed from pending: clocks PASS 10 of 10; electrical open with 51 slew pins at SS as listed
 top-eco-grt,e06139b with a trial script,dpa_top,eco repair sized by the global route (stopped),,,,,,,,clock slew buffers after a whole global route: signal 8 in dpl pointOffMacro; before it: repair_design stopped with RSZ-0074 (no tree from the global routes for a net)
 partition-rb2,cd2ce22 with the RTL change and M5 straps at 2.7 um pitch (separate work area; not landed),dpa_partition,final and signoff --only ir,98.0,0,,,0,,,flow report setup +98.0 ps (partition-rb1 +149.0); 0 router violations; sign-off ir passes: 0.253% VDD and 0.214% VSS (limit 0.5%); the rest of sign-off not run
+partition-final4,f5eb0b7 with 1eacdb4 (stages of partition-rb2),dpa_partition,signoff (whole),100.9,,0.4,,0,,,--record; SIGNOFF FAIL on one pin: scan_output_buffer_10/A 321.3 ps at SS (limit 320 ps) at the end of a 112 um wire from chain 10's last flop; flow final report read 321.29 ps
+partition-eco1,13ba6a3,dpa_partition,eco (threshold swap),135.1,0,1.4,,,,,ECO stage on extracted parasitics: chain 10's last flop SDFHx1 L to SL; the pin 321.29 to 285.3 ps; ECO setup 98.04 to 135.09 ps; hold 1.40 ps unchanged
+partition-eco-bad,13ba6a3 with a 150 ps slew limit (bad input),dpa_partition,eco (failed as intended),,,,,,,,22339 pins over the lowered limit; stopped with no database written on OAI21x1_ASAP7_75t_SL has no faster flavour; exit status 2
+partition-final5,13ba6a3,dpa_partition,signoff (whole),133.7,,0.4,,0,6890.8,,--record; SIGNOFF PASS 27 checks; gatesim 24 of 24; IR 0.253% VDD 0.214% VSS; worst slew 305.8 ps; clock skew 104.1 ps; 43.4 mW; hold SS +21.1 TT +11.2
+top-eco-trial5,b5dbf03 working tree on the top-eco4 database,dpa_top,eco repair with changed nets at twice the platform RC (stopped before routing),,,,,,,,443 slew and 12 capacitance violations found; 1125 buffers in 417 nets (477 at the platform RC); setup repair in the same run stopped with GRT-0703 under incremental global route; the ECO keeps hold repair only
+top-eco-trial6,b5dbf03 working tree on the top-eco4 database,dpa_top,timing check with the functional period on the flow SDC,,,,,,,,-47.3 ps setup at scan_in[61] to a top flop's scan input under the flow constraints; the flow mode now leaves the scan inputs untimed for setup as the functional mode does
+partition-final6,61c571e,dpa_partition,signoff (whole; make from an empty build),133.7,,0.4,,0,6890.8,,--record on a rebuilt machine from an empty build folder: SIGNOFF PASS 27 checks; every recorded figure equal to partition-final5 (runs/signoff.csv unchanged); own checks: scan shift 15 chains 0 mismatches in 10962 bits; clock record and scan-input proofs pass
