@@ -119,4 +119,4 @@ A later reading of the plan against the requirements found five more cases, and 
      - At the top, the partitions' reset is a registered copy that starts at a random value in a two-state simulation, so a partition's action-queue and credit assertions can fire in the first cycle, before any reset has acted (gate-level simulation of the top, 0 of 24 runs, sign-off runs top-signoff4 and top-signoff5).
      - low
      - The queue check of ``dpa_action`` and the credit check of ``dpa_link_rx`` wait for the first reset (RTL change after the freeze, commit 5db74b4).
-     - ``gatesim`` of both levels in the whole sign-off runs (partition-final5 and the top's run after it).
+     - ``gatesim`` of both levels in the whole sign-off runs: 24 of 24 runs pass in partition-final5 and partition-final6, and 24 of 24 at the top in top-signoff6.

@@ -370,4 +370,4 @@ RTL freeze
 
 The RTL of both levels is frozen at the RTL of commit ed42dc1, the last RTL change, since which the partition has been routed and signed off and the top built on it. From the freeze on, every RTL change names its reason (a report, a review finding or a failing test) in its commit and in the design review record.
 
-One change has been made since. The top's gate-level simulation (sign-off runs top-signoff2 to top-signoff5) stopped in the first cycle at the action-queue assertion of ``dpa_action``, because the partitions, simulated there as their RTL, receive a registered reset that starts at a random value in two-state runs. The queue check of ``dpa_action`` and the credit check of ``dpa_link_rx`` now wait for the first reset (commit 5db74b4; design review, case S6). Synthesized, the change alters the partition's netlist, so the partition was rebuilt with it, together with a denser M5 grid for the IR drop that the first rebuild missed (run partition-rb1), and the top after it (run record "Partition rebuilt for the top's gate-level simulation").
+One change has been made since. The top's gate-level simulation (sign-off runs top-signoff2 to top-signoff5) stopped in the first cycle at the action-queue assertion of ``dpa_action``, because the partitions, simulated there as their RTL, receive a registered reset that starts at a random value in two-state runs. The queue check of ``dpa_action`` and the credit check of ``dpa_link_rx`` now wait for the first reset (commit 5db74b4; design review, case S6). Synthesized, the change alters the partition's netlist, so the partition was rebuilt with it, together with a denser M5 grid for the IR drop that the first rebuild missed (run partition-rb1), and the top after it (run record "Partition rebuilt for the top's gate-level simulation"). The top's gate-level simulation then passed all 24 runs (run top-signoff6).

@@ -59,3 +59,9 @@ partition-final5,13ba6a3,dpa_partition,signoff (whole),133.7,,0.4,,0,6890.8,,--r
 top-eco-trial5,b5dbf03 working tree on the top-eco4 database,dpa_top,eco repair with changed nets at twice the platform RC (stopped before routing),,,,,,,,443 slew and 12 capacitance violations found; 1125 buffers in 417 nets (477 at the platform RC); setup repair in the same run stopped with GRT-0703 under incremental global route; the ECO keeps hold repair only
 top-eco-trial6,b5dbf03 working tree on the top-eco4 database,dpa_top,timing check with the functional period on the flow SDC,,,,,,,,-47.3 ps setup at scan_in[61] to a top flop's scan input under the flow constraints; the flow mode now leaves the scan inputs untimed for setup as the functional mode does
 partition-final6,61c571e,dpa_partition,signoff (whole; make from an empty build),133.7,,0.4,,0,6890.8,,--record on a rebuilt machine from an empty build folder: SIGNOFF PASS 27 checks; every recorded figure equal to partition-final5 (runs/signoff.csv unchanged); own checks: scan shift 15 chains 0 mismatches in 10962 bits; clock record and scan-input proofs pass
+top-route6,61c571e,dpa_top,synthesis to detailed route (make top-final from an empty build),69.6,0,-19.0,303,0,,,on partition-final6's views; global route 303 overflow edges on M6 and M7 left to the detailed router (top-grt10 had 219); flow timing at global route: setup +69.6 ps SS; hold +10.3 ps SS and -19.0 ps FF (flow's two-corner session); detailed route 0 violations in 26.5 min at 12 threads
+top-eco5,61c571e,dpa_top,eco in the chain and final,67.5,0,,,0,5565.8,,190 slew misses before; 10 clock slew buffers (41 clock pins over 55 ps; all but 3 on u_merge.g_receive[3]'s gated tree); 1161 repair buffers in 442 nets at twice the platform RC; hold repaired to +10.0 ps on estimates with 4 buffers; whole top routed again to 0 violations (24.3 min at 12 threads); 39 slew misses after; flow report min slack -43.9 ps at SS (u_part3 to u_merge.g_receive[3])
+top-signoff6,61c571e,dpa_top,signoff (whole),45.0,,-19.8,,0,5565.8,,--record; SIGNOFF FAIL with 26 groups passing: gatesim 24 of 24 runs pass (fails only on its now stale pending row; row removed); slack FAIL on hold (SS -43.9 ps; TT -20.0 ps; FF -19.8 ps); electrical open with 39 slew pins (worst 1.293 ns); clocks pass (clock slew 52.8 ps); IR 2.09% VDD 1.98% VSS; 217.4 mW; drc 25 min
+top-flat4,61c571e,dpa_top,flat timing and clock record (sign-off parasitics),57.4,0,-19.8,,,,,setup passes in both modes; hold FAIL: SS -42.7 ps (8 endpoints out of u_part3) and FF -19.8 ps (18); insertion 718.3 ps SS FAIL (limit 595) and 434.0 ps FF; skew 345.5 ps SS and 201.6 ps FF; partition in-context latency 279.6 to 284.0 ps against 272.6 ps assumed
+top-eco-trial7,61c571e with the clock slew step left out (separate work area),dpa_top,second ECO pass on top-eco5's database (failed),,,,,,,,39 slew misses read before; the repair stopped at once with EST-0104 (inconsistent parasitics state) in repair_design; not followed up
+top-pending6,this commit,dpa_top,signoff --only slack electrical gatesim,45.0,,-19.8,,,,,pending list after top-signoff6: gatesim row removed and 24 of 24 pass; slack (hold) and electrical (slew) open on their rows

@@ -122,3 +122,45 @@ Stage digests and a rerun stopped in synthesis
 ----------------------------------------------
 
 The stage digests now write the project's root as ``<root>`` and hash file content alone (commit 724c082), so that a checkout in another folder with the same content reuses the stages. The first ``make top-final`` after that change found every digest of the top changed and began the top again from synthesis; it was stopped within a minute, after ORFS's ``clean_synth`` had removed the synthesis results (``1_2_yosys.v``, ``1_synth.odb``). Synthesis was run again into the same work area, and its netlist is the one that the stages after it were built from: flattened as sign-off flattens it, all 6,062 registers of the new netlist have the same clock, data and output nets, by Yosys's net numbers, as in the netlist that top-signoff4 flattened. The stages from floorplan to route were then stamped with the new digests, without running again, since nothing they read had changed.
+
+Top rebuilt on the rebuilt partition (runs top-route6, top-eco5, top-signoff6, top-flat4)
+----------------------------------------------------------------------------------------
+
+The partition's RTL change, its M5 straps at half pitch and its ECO stage gave new views (run partition-final5, repeated from an empty build folder as partition-final6 with the same figures), so the top was built again from synthesis with ``make top-final`` at commit 61c571e: the ECO now estimates changed nets at twice the platform's wire RC and repairs hold only (commit b5dbf03). Global route left 303 overflow edges on M6 and M7 to the detailed router (219 in top-grt10), which routed the top without a violation in 26.5 minutes at 12 threads. The ECO found 190 slew misses, added 10 clock slew buffers and 1,161 repeaters in 442 nets, repaired hold to +10.0 ps on its estimates, and routed the whole top again without a violation in 24.3 minutes::
+
+  ECO before: 190 slew, 0 capacitance violations
+  [INFO RSZ-0038] Inserted 1161 buffers in 442 nets.
+  ECO after: 39 slew, 0 capacitance violations
+  worst slack min -43.9
+
+The whole sign-off run (top-signoff6, ``--record``) passes 26 groups. Gate-level simulation passes all 24 runs, so its pending row is gone. It fails on hold and stays open on slew::
+
+  fail hold/func/SS: -0.043884 ns (at least 0), u_part3/up_data[126] to u_merge.g_receive[3].receive_word[126]$_DFF_P_/D; 10 of 13889 endpoints miss
+  fail hold/func/FF: -0.019834 ns (at least 0), u_distributor.g_dealer[0].link_lane[1]$_SDFF_PP0_/QN to u_merge.skid_data[460]$_DFF_P_/SI; 8 of 13889 endpoints miss
+  fail slew/func/SS: 39 pins over; worst wire8399/A 1.293 ns (at most 0.32), wire8417/A 1.19 ns (at most 0.32)
+
+What was read, and what it shows:
+
+- ``u_merge.g_receive[3]``'s gated clock. Placement put that receiver's registers in two clusters about 40 um apart (x near 394 um and 435 um). Its clock gate, an ICGx1 instantiated in the RTL and kept out of resizing by the dont-use list, stands at x 396 um. The tree's root buffer stands 38 um away at x 434.5 um, as do most of the buffers of its last level, which drive registers back at x 394 um. In the flow's final report the gate's output reads 312 ps of slew at SS on 19.9 fF, and the clock reaches the far registers up to 766.8 ps from the ``clk`` port. The data from ``u_part3`` arrives 719.3 ps in. Hold misses by 43.9 ps there at SS. The flat clock record reads 718.3 ps of insertion at SS against 595 ps, and 345.5 ps of skew. In top-flat3 every register of the top was within 505.1 ps. The earlier database was not kept on this machine, so its tree was not compared with this one.
+- The ECO's clock slew buffers sit on the leaves of that tree, beside the far registers, and add up to 45 ps of delay there. Hold was repaired before the whole top was routed again, on estimates for the changed nets; the routed leaves came out slower than estimated.
+- The worst slew pins are ECO repeaters on links from the west edge. ``wire8400`` at x 3.5 um drives ``wire8399`` at x 155.5 um, 152 um away across ``u_part0``: the repeaters that the repair planned over the partition have no row there, and the detailed placer moves them to the die's edge or to the channel. The flow's displacement limit allows that move (run top-eco3). Max displacement in the ECO's legalisation was 145 um.
+
+A second ECO pass on this database (trial top-eco-trial7, separate work area, the clock slew step left out) stopped at once in the repair with ``EST-0104 inconsistent parasitics state`` and was not followed up.
+
+==========================  ==================  ==================
+figure                      top-signoff5        top-signoff6
+==========================  ==================  ==================
+setup WNS (SS)              +41.3 ps            +45.0 ps
+hold WNS                    +5.3 ps (FF)        -43.9 ps (SS), -19.8 ps (FF)
+slew pins over (SS)         51, worst 826 ps    39, worst 1,293 ps
+gate-level simulation       0 of 24             24 of 24
+clock slew (TT)             passes              52.8 ps, passes
+cell area                   5,382.9 um2         5,565.8 um2
+power (workload)            217.1 mW            217.4 mW
+IR drop                     2.10% VDD           2.09% VDD, 1.98% VSS
+flat insertion (SS)         505.1 ps            718.3 ps
+flat skew (SS, FF)          134.3 ps, 126.7 ps  345.5 ps, 201.6 ps
+flat hold (SS, FF)          +29.0 ps, +0.8 ps   -42.7 ps, -19.8 ps
+==========================  ==================  ==================
+
+The project's other checks on this build pass: hold-buffer area 5.47% and SLVT share 8.6% at the top (partition 1.34% and 20.1%), channels 11.79 um, the scan-input proofs, the four-state reset check, and scan shift through all 69 chains of the routed top (0 mismatches in 51,583 bits and 1,469,248 flop values). The next step is at the tree, not the ECO. The receive gates' registers need to be kept together, or the gate's output needs a buffer beside it before the tree is built. The ECO also needs repeaters for links that cross a partition placed in the channels at each end, not where the legaliser drops them.
