@@ -141,7 +141,7 @@ The whole sign-off run (top-signoff6, ``--record``) passes 26 groups. Gate-level
 
 What was read, and what it shows:
 
-- ``u_merge.g_receive[3]``'s gated clock. Placement put that receiver's registers in two clusters about 40 um apart (x near 394 um and 435 um). Its clock gate, an ICGx1 instantiated in the RTL and kept out of resizing by the dont-use list, stands at x 396 um. The tree's root buffer stands 38 um away at x 434.5 um, as do most of the buffers of its last level, which drive registers back at x 394 um. In the flow's final report the gate's output reads 312 ps of slew at SS on 19.9 fF, and the clock reaches the far registers up to 766.8 ps from the ``clk`` port. The data from ``u_part3`` arrives 719.3 ps in. Hold misses by 43.9 ps there at SS. The flat clock record reads 718.3 ps of insertion at SS against 595 ps, and 345.5 ps of skew. In top-flat3 every register of the top was within 505.1 ps. The earlier database was not kept on this machine, so its tree was not compared with this one.
+- ``u_merge.g_receive[3]``'s gated clock. Placement put that receiver's 128 registers in two groups on either side of the output staging SRAMs, which stand at x 399.2 to 432.4 um: near x 394 um to the west and x 435 um to the east. The tree builder read a sink region of 46 by 23 um, and its report gives an average sink wire of 61.1 um (9.2 um for ``g_receive[2]``). Its clock gate, an ICGx1 instantiated in the RTL and kept out of resizing by the dont-use list, stands at x 396 um. The tree's root buffer stands 38 um away at x 434.5 um, just east of the SRAMs, as do most of the buffers of its last level, which drive registers back across the SRAMs at x 394 um. In the flow's final report the gate's output reads 312 ps of slew at SS on 19.9 fF, and the clock reaches the far registers up to 766.8 ps from the ``clk`` port. The data from ``u_part3`` arrives 719.3 ps in. Hold misses by 43.9 ps there at SS. The flat clock record reads 718.3 ps of insertion at SS against 595 ps, and 345.5 ps of skew. In top-flat3 every register of the top was within 505.1 ps. The earlier database was not kept on this machine, so its tree was not compared with this one.
 - The ECO's clock slew buffers sit on the leaves of that tree, beside the far registers, and add up to 45 ps of delay there. Hold was repaired before the whole top was routed again, on estimates for the changed nets; the routed leaves came out slower than estimated.
 - The worst slew pins are ECO repeaters on links from the west edge. ``wire8400`` at x 3.5 um drives ``wire8399`` at x 155.5 um, 152 um away across ``u_part0``: the repeaters that the repair planned over the partition have no row there, and the detailed placer moves them to the die's edge or to the channel. The flow's displacement limit allows that move (run top-eco3). Max displacement in the ECO's legalisation was 145 um.
 

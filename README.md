@@ -12,7 +12,7 @@ The design is **not signed off**. Every figure below comes from `make` runs at c
 
 - `dpa_partition` is routed to GDS and its whole `signoff` run gives **SIGNOFF PASS** (run partition-final6, 27 checks; every recorded figure equals that of partition-final5, the run that first passed with the RTL change, the M5 straps at half pitch and the partition's ECO stage).
 - `dpa_top` is built on the partition's views to GDS without a router violation (runs top-route6 and top-eco5). Its whole `signoff` run (top-signoff6) passes 26 groups, among them gate-level simulation (24 of 24 runs), clocks, drc, lvs, routing, IR drop, equivalence and mutants. It **fails on hold** (-43.9 ps at SS, -19.8 ps at FF) and stays open on the slew of 39 pins (worst 1.293 ns). Gate-level simulation failed only because `signoff/pending` still listed it, and that row is gone.
-- Flat timing passes setup in both modes and misses hold (-42.7 ps at SS, -19.8 ps at FF). The clock record misses insertion at SS (718.3 ps against 595 ps) and skew (345.5 ps against 100 ps). The late end of all three is the gated tree of one output receiver, `u_merge.g_receive[3]`, which this rebuild placed in two clusters with its root 38 um from its clock gate (run record "Top ECO in the chain", section "Top rebuilt on the rebuilt partition").
+- Flat timing passes setup in both modes and misses hold (-42.7 ps at SS, -19.8 ps at FF). The clock record misses insertion at SS (718.3 ps against 595 ps) and skew (345.5 ps against 100 ps). The late end of all three is the gated tree of one output receiver, `u_merge.g_receive[3]`, whose registers this rebuild placed on both sides of the output staging SRAMs, with the tree's root 38 um from its clock gate (run record "Top ECO in the chain", section "Top rebuilt on the rebuilt partition").
 
 Each row names the run (in `runs/`) that gave its figure.
 
@@ -47,7 +47,7 @@ The cell counts are the specification's estimates and stay off: six lanes are ne
 
 In the order we expect to take them:
 
-- Hold, insertion and skew at `u_merge.g_receive[3]`. The receiver's registers were placed in two clusters about 40 um apart. Its clock gate (ICGx1, kept out of resizing) drives a root buffer 38 um away, and most of the tree's last buffers drive registers back across that gap. Those registers are clocked up to 766.8 ps after the `clk` port at SS. Data from `u_part3` arrives before that, so hold misses by 43.9 ps. The next build needs the receive gates' registers kept together, or a buffer beside each gate before the tree is built. It also needs hold repaired on the routed parasitics after the ECO's route.
+- Hold, insertion and skew at `u_merge.g_receive[3]`. The receiver's registers were placed in two groups, on either side of the output staging SRAMs. Its clock gate (ICGx1, kept out of resizing) drives a root buffer 38 um away, and most of the tree's last buffers drive registers back across that gap. Those registers are clocked up to 766.8 ps after the `clk` port at SS. Data from `u_part3` arrives before that, so hold misses by 43.9 ps. The next build needs the receive gates' registers kept together, or a buffer beside each gate before the tree is built. It also needs hold repaired on the routed parasitics after the ECO's route.
 - Slew: 39 pins of the routed top over 320 ps at SS (51 in top-signoff5). The worst are repeaters that the ECO planned over `u_part0` on links from the west edge. With no row under them, the legaliser moved them to the die's edge and the channel, leaving 152 um for one driver. Such links need their repeaters placed in the channels at each end, and a route kept on M6 and M7 over the partition.
 - Skew over both levels: the partition alone spreads 104.1 ps at SS, over the 100 ps that both levels together may take.
 - The top's link registers hang on the local tree in the centre, not on the trunk branches as planned.
