@@ -145,6 +145,21 @@ What was read, and what it shows:
 - The ECO's clock slew buffers sit on the leaves of that tree, beside the far registers, and add up to 45 ps of delay there. Hold was repaired before the whole top was routed again, on estimates for the changed nets; the routed leaves came out slower than estimated.
 - The worst slew pins are ECO repeaters on links from the west edge. ``wire8400`` at x 3.5 um drives ``wire8399`` at x 155.5 um, 152 um away across ``u_part0``: the repeaters that the repair planned over the partition have no row there, and the detailed placer moves them to the die's edge or to the channel. The flow's displacement limit allows that move (run top-eco3). Max displacement in the ECO's legalisation was 145 um.
 
+- Flat hold at FF. Listed endpoint by endpoint (``report_checks -path_delay min -format end -slack_max 0`` on the flat session of ``make flat-timing``), 8 of the 18 misses lie in the top and 10 inside the partitions; the eight worst are::
+
+    u_merge.skid_data[460]$_DFF_P_/SI                                -19.83
+    u_merge.skid_keep[2]$_DFF_P_/D                                    -7.83
+    u_merge.g_receive[3].receive_word[126]$_DFF_P_/D                  -6.87
+    u_merge.skid_keep[1]$_DFF_P_/D                                    -6.65
+    u_merge.skid_keep[0]$_DFF_P_/D                                    -5.90
+    u_merge.skid_keep[3]$_DFF_P_/D                                    -5.29
+    u_part1/gen_lane[4].u_lane/u_dispatch/default_next[2]$_DFF_P_/D   -4.96
+    u_part0/gen_lane[4].u_lane/u_dispatch/default_next[2]$_DFF_P_/D   -3.62
+
+  The same register misses in ``u_part3`` (-3.57 ps) and ``u_part2`` (-2.96 ps), and six endpoints of ``u_part1`` miss by 0.00 to 1.05 ps (three lane table SRAM inputs and three lane registers).
+
+  The partition's own worst hold path at FF ends at lane 4's ``default_next[2]`` with +0.36 ps (run partition-final6). In context it reads 3.3 to 5.3 ps worse, so the partition's hold repair needs that margin.
+
 A second ECO pass on this database (trial top-eco-trial7, separate work area, the clock slew step left out) stopped at once in the repair with ``EST-0104 inconsistent parasitics state`` and was not followed up.
 
 ==========================  ==================  ==================

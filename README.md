@@ -49,6 +49,7 @@ In the order we expect to take them:
 
 - Hold, insertion and skew at `u_merge.g_receive[3]`. The receiver's registers were placed in two groups, on either side of the output staging SRAMs. Its clock gate (ICGx1, kept out of resizing) drives a root buffer 38 um away, and most of the tree's last buffers drive registers back across that gap. Those registers are clocked up to 766.8 ps after the `clk` port at SS. Data from `u_part3` arrives before that, so hold misses by 43.9 ps. The next build needs the receive gates' registers kept together, or a buffer beside each gate before the tree is built. It also needs hold repaired on the routed parasitics after the ECO's route.
 - Slew: 39 pins of the routed top over 320 ps at SS (51 in top-signoff5). The worst are repeaters that the ECO planned over `u_part0` on links from the west edge. With no row under them, the legaliser moved them to the die's edge and the channel, leaving 152 um for one driver. Such links need their repeaters placed in the channels at each end, and a route kept on M6 and M7 over the partition.
+- Partition hold margin: in flat timing at FF, 10 hold misses lie inside the partitions (-0.00 to -4.96 ps), led by lane 4's `default_next[2]` in all four instances, the partition's worst hold path alone (+0.36 ps at FF). The partition needs hold repaired with more than the 3.3 to 5.3 ps by which flat timing reads that path worse than the block alone (run top-flat4).
 - Skew over both levels: the partition alone spreads 104.1 ps at SS, over the 100 ps that both levels together may take.
 - The top's link registers hang on the local tree in the centre, not on the trunk branches as planned.
 - The trunk's arms to the outer partitions ran on M4 along the north edge in top-eco4, not on M6 and M7; not measured on the rebuilt top. The trunk takes three times the minimum width, since the deck forbids the planned double width on M6 and M7.
