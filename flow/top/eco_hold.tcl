@@ -1,0 +1,48 @@
+# TOP ECO, SECOND STEP: SLEW AND HOLD ON THE ROUTED PARASITICS
+# The first step repairs on estimates, with new nets at twice the platform's wire figures so that its
+# repeaters are spaced for the routed wire, and then routes the whole top again. Its extraction read
+# hold at -9.1 ps at FF and 37 slew misses (run top-signoff7), and repair_timing stopped on EST-0104
+# when asked to repair again in that session. This step runs in a session of its own on the first
+# step's database and extraction. Asked to route only the changed nets around the wires of the rest,
+# the detailed router stopped on a scan-enable pin without an access point (DRT-1231, trials
+# top-ecohold1 and top-ecohold2), so every signal net is routed again here too.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco.odb 5_4_eco.sdc
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
+set script_dir [file dirname [file normalize [info script]]]
+source [file join $script_dir long_links.tcl]
+source [file join $script_dir eco_procs.tcl]
+
+# PARASITICS
+# The estimate stands for the nets that the repair changes, the extraction for every other net. Fill
+# cells come out and the incremental global route opens before the estimate: made after it, those
+# changes left nets marked for an update, and repair_timing refused to start (EST-0104).
+remove_fillers
+global_route -start_incremental
+set_wire_rc -signal -resistance 6.46302E-02 -capacitance 3.46646E-01
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_after.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+puts "ECO repair before: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+
+# REPAIR
+# Links whose routed wire detoured past what the first step planned get further repeaters, estimated
+# at the first step's doubled wire figures. Hold is then repaired with the delay cells.
+set before [cells_before]
+set_dont_use $::env(DONT_USE_CELLS)
+repair_design_helper
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing_helper -hold
+place_and_route $before eco_hold all
+write_result 5_5_eco_hold
+
+extract 5_eco_hold
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+puts "ECO hold: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+puts "ECO done"
