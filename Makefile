@@ -110,8 +110,12 @@ ci: mutants xcheck partition-timing partition-check partition-placed-check early
 # gives the views that the top reads. Sign-off then runs on the partition and on the top, and the
 # project's own checks follow. Every step runs even when one before it failed, except the top's
 # sign-off, which would judge an older build, and the target fails at the end if any did.
-OWN_CHECKS = xcheck targets gate-spread-check partition-scan-inputs top-scan-inputs partition-scan-check partition-clock-record top-scan-check \
-  flat-timing clock-record
+# Flat timing and the clock record read the netlists and parasitics that the sign-off runs write, so
+# they wait for them. The other checks read the built databases and run beside the top's sign-off,
+# each with its log under build/signoff.
+OWN_CHECKS_BUILT = xcheck targets gate-spread-check partition-scan-inputs top-scan-inputs partition-scan-check \
+  partition-clock-record top-scan-check
+OWN_CHECKS_SIGNED = flat-timing clock-record
 # The partition's sign-off runs beside the top's build, on 4 threads while the top's early stages take
 # 4 of the 15 cores. Both sign-off runs write their figures to runs/signoff.csv.
 signoff:
@@ -123,11 +127,17 @@ signoff:
 	top_built=1; $(MAKE) top-final || { failed="$$failed top-final"; top_built=0; }; \
 	wait; cat build/signoff/dpa_partition.log | tail -40; \
 	[ "$$(cat build/signoff/dpa_partition.status)" = 0 ] || failed="$$failed dpa_partition"; \
+	rm -f build/signoff/own_failed; touch build/signoff/own_failed; \
+	{ for check in $(OWN_CHECKS_BUILT); do \
+	    $(MAKE) $$check > build/signoff/own_$$check.log 2>&1 || echo $$check >> build/signoff/own_failed; \
+	  done; } & \
 	if [ $$top_built = 1 ]; then \
 	  $(SIGNOFF) run signoff/dpa_top.toml -j 8 --record --out build/signoff/dpa_top || failed="$$failed dpa_top"; \
 	else failed="$$failed dpa_top(not-built)"; fi; \
-	for check in $(OWN_CHECKS); do $(MAKE) $$check || failed="$$failed $$check"; done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	wait; for check in $(OWN_CHECKS_BUILT); do echo "== $$check"; tail -5 build/signoff/own_$$check.log; done; \
+	failed="$$failed $$(cat build/signoff/own_failed | tr '\n' ' ')"; \
+	for check in $(OWN_CHECKS_SIGNED); do $(MAKE) $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$(echo $$failed)" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and own check passed"
 
 

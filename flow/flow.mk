@@ -62,7 +62,8 @@ $(PARTITION_STAMPS)/route.sha: $(PARTITION_STAMPS)/grt.sha dpa-flow-force
 	$(call partition-digest,$(PARTITION_ROUTE_INPUTS),$<)
 
 $(PARTITION_STAMPS)/eco.sha: $(PARTITION_STAMPS)/route.sha dpa-flow-force
-	$(call partition-digest,$(PARTITION_ECO_INPUTS),$< $(DPA_FLOW_ROOT)/flow/partition/eco_extract.tcl $(DPA_FLOW_ROOT)/flow/partition/eco.tcl)
+	$(call partition-digest,$(PARTITION_ECO_INPUTS),$< $(DPA_FLOW_ROOT)/flow/partition/eco_extract.tcl $(DPA_FLOW_ROOT)/flow/partition/eco.tcl \
+	  $(DPA_FLOW_ROOT)/flow/scripts/threshold_swaps.tcl)
 
 $(PARTITION_STAMPS)/final.sha: $(PARTITION_STAMPS)/eco.sha dpa-flow-force
 	$(call partition-digest,$(PARTITION_FINAL_INPUTS),$<)
