@@ -128,7 +128,7 @@ A later reading of the plan against the requirements found five more cases, and 
    * - S8
      - The partition's own tree spreads its registers and SRAM clock pins over 104.1 ps at SS (run partition-final6), more than the 100 ps skew budget over both levels, so no top can meet the budget around it.
      - high
-     - Open. The late and early tails of the block's tree come from its gated branches and SRAM taps, and a fix rebuilds the partition from its tree.
+     - Open. At the tree step the six SRAM clock pins (25 fF each, on register leaf nets) make the late tail, and the tree tool's uneven padding of the clock gates makes the early one. A post-tree step that gives each SRAM a buffer of its own and evens out the gate groups brought the tree step's skew from 95.8 ps to 48.7 ps at SS, with fewer hold buffers (trial t2 in the run record "Partition clock tree"). It rebuilds the partition from its tree and the top from synthesis, and is not in the build yet.
      - The clock record of every instance in context, at SS and FF.
    * - S9
      - Hold inside a partition reads 3.3 to 5.3 ps worse in flat timing than in the block alone, because the top's trunk arm up to the block's first clock buffers lies after the last common pin and takes the derate on both sides (lane 4's ``default_next[2]`` at -4.96 ps in ``u_part1``, +0.36 ps alone).
@@ -138,10 +138,20 @@ A later reading of the plan against the requirements found five more cases, and 
    * - S10
      - Repeaters that the repair plans over a partition have no row there and are legalised to the die edge or the next channel, 152 um apart, and the link between them took the lower metals along the partition's north edge: 1.29 ns of slew at one repeater's input (run top-signoff6).
      - medium
-     - Links that cross a partition are held on M6 and M7 at every global route, so that one repeater in each channel, about 157 um apart, keeps the slew limit.
+     - Links that the ECO changes and that cross a partition are held on M6 and M7 at its global route, so that one repeater in each channel, about 157 um apart, can keep the slew limit. Held at the flow's own global route, all 832 such links overflowed M6 and M7, so the flow leaves them free. The ECO's second step adds repeaters where the routed links still detour.
      - The electrical group of the top's sign-off.
    * - S11
      - The requirement that a field reaches the output port within nine cycles of its packed word filling, without backpressure, had no check. The probe run bounded 40 cycles end to end.
      - medium
      - A simulation-only check in the top RTL judges every word of every bench run without backpressure (RTL change after the freeze, for this reason).
      - The ``LATENCY`` line of every bench run at both levels, and a run with the bound lowered to 2, which fails.
+   * - S12
+     - The top's ECO repairs hold on estimates and then routes the whole top again, which moves the wires of nets it never touched. Hold read +10.0 ps before that route and -9.1 ps at FF on its extraction (run top-eco6), and a hold round in the same session stopped at once on EST-0104.
+     - medium
+     - A second ECO step in a session of its own reads the first step's database and extraction, repairs slew and hold on them, and routes the top again.
+     - The second step's extraction in the ECO log and the slack group of the top's sign-off.
+   * - S13
+     - A partition's Liberty view takes each input's hold time from the block's clock and data delays without the derate, which flat timing applies to the 187 ps of clock tree inside the block. A link from the top into ``u_part1`` read +21.0 ps at the top and -2.4 ps in flat timing at FF (run top-flat6).
+     - medium
+     - The top's second ECO step repairs hold with 24 ps more hold uncertainty at the partitions' clock pins. Views that carry the derated checks would remove the need for it.
+     - Flat timing at FF, group "hold into" each partition.

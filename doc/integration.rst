@@ -56,18 +56,20 @@ The partition's views are written from its routed database with the flow's merge
 Clock entry and insertion
 -------------------------
 
-The clock enters at the middle of the north edge. Two branch buffers beside the port drive a tap midway between each pair of partitions, and each tap drives the two partitions' ``clk`` pins. The top's own registers hang on a local tree behind a chain of delay buffers that holds them near the partitions' register arrival. In the closing build (run top-flat5) the arrivals from the ``clk`` port are:
+The clock enters at the middle of the north edge. Two branch buffers beside the port drive a tap midway between each pair of partitions, and each tap drives the two partitions' ``clk`` pins. The top's own registers hang on a local tree behind a chain of delay buffers that holds them near the partitions' register arrival. In the closing build (run top-flat7) the arrivals from the ``clk`` port are:
 
 =========  =====================  ========================  =========================
 instance   clock pin (SS / FF)    registers, mean (SS/FF)   registers, max (SS / FF)
 =========  =====================  ========================  =========================
-u_part0    143.6 / 114.4 ps       423.9 / 292.6 ps          471.4 / 332.5 ps
-u_part1    148.6 / 120.2 ps       431.2 / 299.7 ps          478.7 / 339.7 ps
-u_part2    147.7 / 117.4 ps       426.3 / 294.7 ps          473.5 / 334.4 ps
-u_part3    156.0 / 125.4 ps       438.8 / 304.7 ps          486.3 / 344.6 ps
-top        0.0                    443.3 / 264.8 ps          527.0 / 307.4 ps
+u_part0    148.5 / 119.2 ps       431.2 / 298.4 ps          478.7 / 338.4 ps
+u_part1    150.4 / 122.0 ps       434.0 / 301.9 ps          481.5 / 341.9 ps
+u_part2    148.3 / 117.8 ps       426.8 / 295.0 ps          474.0 / 334.8 ps
+u_part3    156.9 / 126.2 ps       439.7 / 305.4 ps          487.2 / 345.4 ps
+top        0.0                    444.3 / 265.5 ps          526.9 / 308.2 ps
 =========  =====================  ========================  =========================
 
-Each partition's port budgets assume 272.6 ps at SS (171.1 ps at FF) from its ``clk`` pin to the mean register, its own clock record alone. In context the latency is 278.7 to 282.8 ps at SS and 177.3 to 179.4 ps at FF. Insertion is 527.0 ps at SS, within the 595 ps limit, and skew over both levels is 159.9 ps at SS and 113.5 ps at FF, over the 100 ps limit (see the README's open items). The full tables are in ``runs/excerpts``.
+Each partition's port budgets assume 272.6 ps at SS (171.1 ps at FF) from its ``clk`` pin to the mean register, its own clock record alone. In context the latency is 278.5 to 283.6 ps at SS and 177.2 to 179.9 ps at FF. Insertion is 526.9 ps at SS, within the 595 ps limit, and skew over both levels is 156.8 ps at SS and 114.4 ps at FF, over the 100 ps limit (see the README's open items). The full tables are in ``runs/excerpts``.
+
+The partition's Liberty views give each input a hold time from the block's own clock and data delays without their derate, so on the worst link into a partition the top read 23.4 ps more slack than flat timing at FF (run top-flat6). The top's ECO repairs those links with 24 ps of extra hold uncertainty at the partitions' clock pins, and flat timing is the check for them. An integrator who times the top on these views must add the same margin or time it flat.
 
 What was run on the views: the top's flow and sign-off read the LEF and Liberty above, and flat timing reads both levels' netlists and sign-off SPEF. The hand-off folder as a whole was not read back into another tool.

@@ -76,3 +76,19 @@ top-eco6,11bb9ed,dpa_top,eco in the chain (hold round failed),68.6,0,-9.1,272,0,
 top-signoff7,11bb9ed,dpa_top,signoff (whole),51.5,,-9.1,,0,5671.6,,--record; SIGNOFF OPEN with 27 groups passing; open only on its pending rows: hold -2.8 ps SS (8 endpoints into u_merge.g_receive[2]) -3.8 ps TT -9.1 ps FF (1 endpoint); slew 37 pins worst 688 ps; drc lvs equiv mutants gatesim 24 of 24 pass
 top-flat5,11bb9ed,dpa_top,flat timing and clock record (sign-off parasitics),60.2,0,-9.1,,,,,hold -5.6 ps SS (10 endpoints) and -9.1 ps FF (15); insertion 527.0 ps SS and 344.7 ps FF pass; skew 159.9 ps SS and 113.5 ps FF fail; partition in-context latency 278.7 to 282.8 ps against 272.6 ps assumed
 top-pending7,c76d344,dpa_top,signoff --only lock slack electrical,,,,,,,,the new pending rows are taken: slack and electrical OPEN on them
+top-ecohold0,5a52334 working tree (separate work area),dpa_top,second eco step on top-eco6's database (stopped),,,,,,,,SPEF read straight after loading; repair_timing stopped on EST-0104 (nets marked for an update by the fill removal and the incremental global route made after the estimate); both moved ahead of the estimate
+top-ecohold1,5a52334 working tree (separate work area),dpa_top,second eco step with incremental detailed route (stopped),,,,,,,,229 repeaters in 134 nets and 21 hold buffers; routing only the changed nets stopped at 40% of the first pass on DRT-1231 (u_assign.g_entry[59].entry_code[3] SE pin has no access point)
+top-ecohold2,5a52334 working tree (separate work area),dpa_top,second eco step with hold repair only and incremental detailed route (stopped),,,,,,,,49 hold buffers and 98 changed nets; stopped on the same pin (DRT-1231); a trial with no change was stopped for memory before reaching it
+top-eco7,5a52334,dpa_top,eco first step (rerun by make signoff),68.6,0,-9.1,,0,,,same database as top-eco6 to the byte (138688233 bytes); hold -9.1 ps and 37 slew misses on its extraction
+top-ecohold3,5a52334,dpa_top,eco second step,66.3,0,7.5,,0,,,hold -9.1 to +7.5 ps and slew misses 37 to 34 on the step's extraction; 229 repeaters and 21 hold buffers; whole top routed again without violations
+partition-signoff8,5a52334,dpa_partition,signoff (whole; make signoff),133.7,,3.3,,0,6890.8,,--record; SIGNOFF PASS 28 checks; figures as partition-final7
+top-signoff8,5a52334,dpa_top,signoff (whole; make signoff),52.2,,7.5,,0,5725.7,,--record; SIGNOFF FAIL only on the hold pending row that no longer matched a miss; hold +13.4 ps SS +16.3 ps TT +7.5 ps FF; 34 slew pins (worst 495 ps); 217.9 mW
+top-flat6,5a52334,dpa_top,flat timing and clock record (sign-off parasitics),56.9,0,-2.4,,,,,both modes pass at SS (hold +14.6 ps); FF hold -2.4 ps at 13 endpoints (7 links into u_part1 that the top read at +21.0 ps and 6 inside the partitions); insertion 525.6 ps SS 345.4 ps FF; skew 154.8 ps SS 113.7 ps FF
+top-ecohold4,6d28c0e,dpa_top,eco second step with 24 ps more hold uncertainty at the partitions' clock pins,68.3,0,7.2,,0,,,107 hold endpoints found (49 before) among them the links into u_part1; 31 slew misses after the step's route
+top-ecoswap1,6d28c0e,dpa_top,eco third step (threshold swaps for slew),68.3,0,7.2,,,,,35 drivers to a faster flavour; 31 to 21 pins over the slew limit on the step's extraction; 7 drivers already SL
+partition-signoff9,6d28c0e,dpa_partition,signoff (whole; make signoff),133.7,,3.3,,0,6890.8,,--record; SIGNOFF PASS 28 checks; ECO stage rerun after its slew procedures moved to a shared file: same database to the byte
+top-signoff9,6d28c0e,dpa_top,signoff (whole; make signoff),53.8,,7.2,,0,5731.3,,--record; SIGNOFF OPEN with 28 groups passing and only electrical open on its pending row: 21 slew pins at SS (worst 486 ps); hold +13.0 ps SS +15.9 ps TT +7.2 ps FF; 217.9 mW; IR 2.09%; clock slew 37.5 ps
+top-flat7,6d28c0e,dpa_top,flat timing and clock record (sign-off parasitics),59.0,0,-2.0,,,,,both modes pass at SS; every path into and out of each partition passes at FF (into u_part1 +5.9 ps); FF hold -2.0 ps at 7 endpoints inside the partitions (lane 4 default_next[2] of u_part1 u_part0 u_part3 and four more in u_part1); insertion 526.9 ps SS 345.4 ps FF; skew 156.8 ps SS 114.4 ps FF
+partition-tree-t1..t4,6d28c0e with trial post-tree scripts (separate work area),dpa_partition,tree step trials,,,,,,,,skew at SS 95.8 ps (baseline) to 83.2 (t1 SRAM buffers) 48.7 (t2 plus gate groups trimmed) 60.5 (t3) 45.4 (t4 tighter clusters; setup -4 ps); hold buffers 1154 to 928 in t2
+partition-tree-t2-routed,6d28c0e with trial t2's post-tree script (separate work area),dpa_partition,tree to final stage at 3 threads,120.5,,3.9,0,0,,,skew 104.1 to 57.7 ps at SS and 81.3 to 49.4 ps at FF on the final database with its SPEF; 12 router passes; ECO 1 slew and 14 hold swaps; IR drop and sign-off not run
+top-pending9,this commit,dpa_top,signoff --only lock slack electrical,53.8,,7.2,,,,,pending list after top-signoff9: hold row removed and slack passes 36 of 36; electrical open on its updated slew row
