@@ -88,6 +88,6 @@ The top's sign-off gives SIGNOFF OPEN with 28 groups passing, and only the slew 
    -0.41  u_part1/gen_lane[1].u_lane/u_dispatch/default_base[5]
    -0.21  u_part1/gen_lane[1].u_lane/u_dispatch/u_table/u_ram/wd_in[36]
 
-The partition's ECO raised these paths to 8.17 ps on the flow's extraction, but its sign-off reads +3.26 ps at FF, and flat timing takes up to 5.3 ps more. The margin therefore has to be judged on the sign-off's own extraction, or raised by the 4.9 ps between the two. That belongs to the next partition rebuild.
+The partition's ECO raised these paths to 8.17 ps on the flow's extraction, but its sign-off reads +3.26 ps at FF, and flat timing takes up to 5.3 ps more. The margin therefore has to be judged on the sign-off's own extraction, or raised by the 4.9 ps between the two. The partition's ECO now takes 13 ps, committed after this run and not yet built.
 
 What went unchecked: the links into the partitions now rest on 24 ps of extra uncertainty derived from one path. Every such path passes in flat timing here, but we did not trace the 11 ps of the gap that the derates do not explain. The log of the third step labels its slew figures ns where they are ps.

@@ -28,11 +28,14 @@ set swaps [swap_for_slew 1]
 # than the block alone (run top-flat4). In context the block's first clock buffers hang on the top's
 # trunk arm, whose 60 to 65 ps of wire delay lies after the last common pin and takes the 5% derate on
 # both sides. Hold inside the block is therefore raised to 8 ps, 1.5 times the worst difference, and
-# the clock port gets the 16 ps transition that the arm gives it at FF. A cell on a path below the
+# the clock port gets the 16 ps transition that the arm gives it at FF. The flow's extraction reads
+# hold 4.9 ps above the partition's sign-off (8.17 against 3.26 ps at FF, run partition-final7), and
+# flat timing still missed by 2.05 ps inside u_part1 (run top-flat7), so the margin taken here is
+# 13 ps. We have not traced the gap between the two extractions. A cell on a path below the
 # margin is swapped to the next slower threshold flavour, which keeps its footprint and pins, so the
 # wires stand as routed. The launching register counts among the path's cells, since a scan link
 # often has no other. Only cells with 60 ps of setup slack are taken.
-set hold_margin 8.0
+set hold_margin 13.0
 set setup_reserve 60.0
 set_input_transition -min 16.0 [get_ports clk]
 

@@ -45,10 +45,129 @@ while {1} {
 }
 puts [format "Branch means after: free %.1f ps, gated %.1f ps" [expr {$free * 1e12}] [expr {$gated * 1e12}]]
 
+# GATED BRANCHES
+# The tree builder pads the gate tree by its own estimates, a delay buffer per cluster of gates, and left
+# the four gates of one cluster 50 ps early and three groups of gates 19 to 30 ps late. The gates that
+# share a driver are moved one buffer at a time against the mean register arrival: a delay buffer goes
+# ahead of their driver when they are early, and a delay buffer that feeds them alone comes out when they
+# are late. A group stops at the first move that would undo an earlier one.
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return "NULL"
+}
+
+proc remove_buffer {buffer} {
+  set input [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $output
+}
+
+set gate_of {}
+foreach pin [dict keys [dict get [::clock_arrival::latencies] clk]] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set upper [driver_inst $net]
+    if {$upper eq "NULL"} break
+    if {[string match ICG* [[$upper getMaster] getName]]} {
+      dict set gate_of [get_full_name $pin] $upper
+      break
+    }
+    set net [[$upper findITerm A] getNet]
+  }
+}
+
+set delay_master [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+# A delay buffer moves a group by 25 to 30 ps at SS, so a group within 15 ps of the mean is left alone.
+set half_step 15.0
+set moves {}
+set held {}
+set inserted 0
+for {set round 0} {$round < 40} {incr round} {
+  set sums {}
+  set counts {}
+  set total 0.0
+  set count 0
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set time [expr {[dict get $corners slow] * 1e12}]
+    set total [expr {$total + $time}]
+    incr count
+    set name [get_full_name $pin]
+    if {![dict exists $gate_of $name]} continue
+    set driver [driver_inst [[[dict get $gate_of $name] findITerm CLK] getNet]]
+    dict incr counts $driver
+    dict set sums $driver [expr {([dict exists $sums $driver] ? [dict get $sums $driver] : 0.0) + $time}]
+  }
+  set target [expr {$total / $count}]
+  set worst ""
+  set worst_offset 0.0
+  dict for {driver sum} $sums {
+    set offset [expr {$sum / [dict get $counts $driver] - $target}]
+    set direction [expr {$offset < 0 ? "early" : "late"}]
+    if {[dict exists $held [$driver getName]]} continue
+    if {[dict exists $moves [$driver getName]] && [dict get $moves [$driver getName]] ne $direction} continue
+    if {abs($offset) > abs($worst_offset)} {
+      set worst $driver
+      set worst_offset $offset
+    }
+  }
+  if {$worst eq "" || abs($worst_offset) < $half_step} break
+  set label [$worst getName]
+  if {$worst_offset < 0} {
+    set input [[$worst findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $delay_master delaybuf_gate_$inserted]
+    set net [odb::dbNet_create $block delaynet_gate_$inserted]
+    incr inserted
+    $net setSigType CLOCK
+    [$worst findITerm A] disconnect
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    [$worst findITerm A] connect $net
+    $buffer setLocation {*}[$worst getLocation]
+    $buffer setPlacementStatus PLACED
+    dict set moves $label early
+    puts [format "Gate group at %s %.1f ps early: [$buffer getName] inserted" $label [expr {-$worst_offset}]]
+  } else {
+    set removable ""
+    if {[string match *delaybuf* $label]} {
+      set removable $worst
+    } else {
+      set upper [driver_inst [[$worst findITerm A] getNet]]
+      if {$upper ne "NULL" && [string match *delaybuf* [$upper getName]] && [llength [[[$upper findITerm Y] getNet] getITerms]] == 2} {
+        set removable $upper
+      }
+    }
+    if {$removable eq ""} {
+      dict set held $label 1
+      continue
+    }
+    dict set moves $label late
+    set upper_net [[$removable findITerm A] getNet]
+    puts [format "Gate group at %s %.1f ps late: [$removable getName] removed" $label $worst_offset]
+    remove_buffer $removable
+    dict set moves [[driver_inst $upper_net] getName] late
+  }
+  estimate_parasitics -placement
+}
+puts [format "Gate groups within %.1f ps of the mean %.1f ps, or held" $half_step $target]
+
 # SRAM CLOCK PINS
-# Each lane SRAM hangs on the input of the leaf buffer nearest its clock pin among those that drive its
-# own lane's ungated registers. It is then clocked one buffer ahead of those registers, which gives the SRAM
-# inputs hold margin without a tree of its own.
+# Each lane SRAM gets a clock buffer of its own beside the level-3 buffer that feeds the leaf nearest its
+# clock pin among those that drive its own lane's ungated registers. The buffer shares that buffer's input,
+# so the SRAM is clocked one level ahead of those registers, and the 25 fF clock pin and its wire stay off
+# the leaf net, where they made the leaves behind it up to 40 ps late.
+set sram_buffer [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
 foreach pin $::sram_clock_pins {
   set sram [$pin getInst]
   regexp {gen_lane\\?\[([0-9]+)} [$sram getName] -> lane
@@ -95,9 +214,22 @@ foreach pin $::sram_clock_pins {
   if {$best_distance < 0} {
     error "No leaf buffer of lane $lane drives its registers, so [$sram getName] has no clock."
   }
-  set upper [[$best_driver findITerm A] getNet]
-  $pin connect $upper
-  puts "SRAM [$sram getName] on [$upper getName], ahead of [$best_driver getName]"
+  set branch ""
+  foreach iterm [[[$best_driver findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set branch [$iterm getInst]
+    }
+  }
+  set upper [[$branch findITerm A] getNet]
+  set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$lane]
+  set net [odb::dbNet_create $block clknet_sram_$lane]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $upper
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation {*}[$branch getLocation]
+  $buffer setPlacementStatus PLACED
+  puts "SRAM [$sram getName] on [$buffer getName], beside [$branch getName] on [$upper getName]"
 }
 
 # TIMING AFTER THE TREE

@@ -25,7 +25,7 @@ if {$setup_after < min($setup_before, 0.0) || $hold_after < min($hold_before, 0.
 }
 puts "ECO: [llength $swaps] cells swapped, [dict size $misses] pins stay over the slew limit"
 dict for {name figures} $misses {
-  puts "ECO: $name stays at [lindex $figures 1] ns (limit [lindex $figures 0] ns)"
+  puts "ECO: $name stays at [lindex $figures 1] ps (limit [lindex $figures 0] ps)"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_6_eco_swap.odb
 file copy -force $::env(RESULTS_DIR)/5_5_eco_hold.sdc $::env(RESULTS_DIR)/5_6_eco_swap.sdc

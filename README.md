@@ -14,7 +14,7 @@ The design is **not signed off**. The figures below come from `make signoff` at 
 - `dpa_top` gives **SIGNOFF OPEN** (run top-signoff9): 28 groups pass, among them slack (setup +53.8 ps at SS, hold +13.0 ps at SS and +7.2 ps at FF), drc, lvs, equivalence, mutants, gate-level simulation (24 of 24), clocks, IR drop and routing. Only the slew row of `signoff/pending` stays open: 21 pins over the limit at SS, worst 486 ps (37 pins, worst 688 ps, in top-signoff7).
 - Flat timing passes setup and hold at SS in both modes, and every path into and out of each partition at FF. It misses hold at FF by 2.0 ps at 7 endpoints inside the partitions (run top-flat7). The clock record passes insertion (526.9 ps at SS) and misses skew (156.8 ps at SS and 114.4 ps at FF against 100 ps).
 - The top's ECO now runs in three steps: repair and route on the routed top, repair of slew and hold on that step's extraction in a session of its own, and threshold swaps for the pins still over the slew limit. The hold round that stopped on EST-0104 is gone (run record "Top ECO on the routed parasitics").
-- A trial of the partition's post-tree step brought the routed partition's skew from 104.1 ps to 57.7 ps at SS (run record "Partition clock tree"). The change is committed after the closing build, so `make` rebuilds the partition from its tree step and the top from synthesis, and no figure in this README comes from it yet.
+- A trial of the partition's post-tree step brought the routed partition's skew from 104.1 ps to 57.7 ps at SS (run record "Partition clock tree"). That change, and a 13 ps hold margin in the partition's ECO (8 ps before), are committed after the closing build. `make` therefore rebuilds the partition from its tree step and the top from synthesis, and no figure in this README comes from either change yet.
 - A field reaches the output port at most 3 cycles after its packed word fills, in every bench run without backpressure (35,249 words, bound 9), by the simulation-only check in the top RTL (Verification, section "Output latency").
 
 Each row names the run (in `runs/`) that gave its figure.
@@ -54,7 +54,7 @@ The cell counts are the specification's estimates and stay off: six lanes are ne
 In the order we expect to take them:
 
 - Skew over both levels: 156.8 ps at SS. The partition's post-tree change (committed, not yet built through the top) takes the partition to about 58 ps. The top's own registers then set the spread (406.3 to 526.9 ps at SS, the latest in `u_ingress`), so the top's local tree needs the same reading.
-- Hold inside the partitions in flat timing at FF: 7 endpoints at -0.21 to -2.05 ps. The partition's ECO judges its 8 ps margin on the flow's extraction, where sign-off reads 4.9 ps less. The margin must be taken on the sign-off's extraction in the next partition build.
+- Hold inside the partitions in flat timing at FF: 7 endpoints at -0.21 to -2.05 ps. The partition's ECO judged its 8 ps margin on the flow's extraction, where sign-off reads 4.9 ps less. The margin is now 13 ps (committed, not yet built), and the gap between the two extractions is not traced.
 - The partition's Liberty views leave the derate out of their input hold times, so the top read the worst link into a partition 23.4 ps more optimistic than flat timing (run top-flat6). The top's ECO covers this with extra hold uncertainty at the partitions' clock pins, and views with the derated checks would be the proper fix.
 - Slew: 21 pins over 320 ps at SS (worst 486 ps). They end links that the router took far from the straight line, in the centre and along the partitions' north edge (net8809: 277 um for pins 54 um apart). They need more routing room there.
 - The trunk's arms to the partitions' clock pins run on M4 along the north edge already at the flow's route stage (76.7 um of M4 on `clk_tap_east_1`), not on M6 and M7.
