@@ -78,7 +78,7 @@ top-flat5,11bb9ed,dpa_top,flat timing and clock record (sign-off parasitics),60.
 top-pending7,c76d344,dpa_top,signoff --only lock slack electrical,,,,,,,,the new pending rows are taken: slack and electrical OPEN on them
 top-ecohold0,5a52334 working tree (separate work area),dpa_top,second eco step on top-eco6's database (stopped),,,,,,,,SPEF read straight after loading; repair_timing stopped on EST-0104 (nets marked for an update by the fill removal and the incremental global route made after the estimate); both moved ahead of the estimate
 top-ecohold1,5a52334 working tree (separate work area),dpa_top,second eco step with incremental detailed route (stopped),,,,,,,,229 repeaters in 134 nets and 21 hold buffers; routing only the changed nets stopped at 40% of the first pass on DRT-1231 (u_assign.g_entry[59].entry_code[3] SE pin has no access point)
-top-ecohold2,5a52334 working tree (separate work area),dpa_top,second eco step with hold repair only and incremental detailed route (stopped),,,,,,,,49 hold buffers and 98 changed nets; stopped on the same pin (DRT-1231); a trial with no change was stopped for memory before reaching it
+top-ecohold2,5a52334 working tree (separate work area),dpa_top,second eco step with hold repair only and incremental detailed route (stopped),,,,,,,,49 hold buffers and 98 changed nets; stopped on the same pin (DRT-1231)
 top-eco7,5a52334,dpa_top,eco first step (rerun by make signoff),68.6,0,-9.1,,0,,,same database as top-eco6 to the byte (138688233 bytes); hold -9.1 ps and 37 slew misses on its extraction
 top-ecohold3,5a52334,dpa_top,eco second step,66.3,0,7.5,,0,,,hold -9.1 to +7.5 ps and slew misses 37 to 34 on the step's extraction; 229 repeaters and 21 hold buffers; whole top routed again without violations
 partition-signoff8,5a52334,dpa_partition,signoff (whole; make signoff),133.7,,3.3,,0,6890.8,,--record; SIGNOFF PASS 28 checks; figures as partition-final7
@@ -91,4 +91,5 @@ top-signoff9,6d28c0e,dpa_top,signoff (whole; make signoff),53.8,,7.2,,0,5731.3,,
 top-flat7,6d28c0e,dpa_top,flat timing and clock record (sign-off parasitics),59.0,0,-2.0,,,,,both modes pass at SS; every path into and out of each partition passes at FF (into u_part1 +5.9 ps); FF hold -2.0 ps at 7 endpoints inside the partitions (lane 4 default_next[2] of u_part1 u_part0 u_part3 and four more in u_part1); insertion 526.9 ps SS 345.4 ps FF; skew 156.8 ps SS 114.4 ps FF
 partition-tree-t1..t4,6d28c0e with trial post-tree scripts (separate work area),dpa_partition,tree step trials,,,,,,,,skew at SS 95.8 ps (baseline) to 83.2 (t1 SRAM buffers) 48.7 (t2 plus gate groups trimmed) 60.5 (t3) 45.4 (t4 tighter clusters; setup -4 ps); hold buffers 1154 to 928 in t2
 partition-tree-t2-routed,6d28c0e with trial t2's post-tree script (separate work area),dpa_partition,tree to final stage at 3 threads,120.5,,3.9,0,0,,,skew 104.1 to 57.7 ps at SS and 81.3 to 49.4 ps at FF on the final database with its SPEF; 12 router passes; ECO 1 slew and 14 hold swaps; IR drop and sign-off not run
-top-pending9,this commit,dpa_top,signoff --only lock slack electrical,53.8,,7.2,,,,,pending list after top-signoff9: hold row removed and slack passes 36 of 36; electrical open on its updated slew row
+top-pending9,5621839,dpa_top,signoff --only lock slack electrical,53.8,,7.2,,,,,pending list after top-signoff9: hold row removed and slack passes 36 of 36; electrical open on its updated slew row
+top-ecohold5,06151b4 (separate work area),dpa_top,incremental detailed route of the unchanged first-step database (stopped),,,,,,,,no cell or net changed; stopped at 30% of the first pass on the same DRT-1231 pin (u_assign.g_entry[59].entry_code[3] SE)

@@ -13,7 +13,8 @@ The new step (``flow/top/eco_hold.tcl``) loads the first step's database, estima
 
      [ERROR DRT-1231] Pin u_assign.g_entry\[59\].entry_code\[3\]$_DFF_P_/SE does not have access point
 
-- top-ecohold2 repaired hold only (49 hold buffers, 98 changed nets) and stopped on the same pin. A third trial with no change at all was stopped for memory before it reached that pin (about 16 GB at two threads, beside the build's own router), so we do not know whether the pin fails without any change.
+- top-ecohold2 repaired hold only (49 hold buffers, 98 changed nets) and stopped on the same pin.
+- top-ecohold5 changed nothing at all and asked the detailed router to route the unchanged database. It stopped on the same pin at the same point of the first pass, so the incremental route fails on this database whatever the ECO changes. A first attempt at two threads was stopped for memory (about 16 GB beside the build's own router) before it reached the pin.
 
 The step therefore routes every signal net again, as the first step does.
 
