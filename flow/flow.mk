@@ -94,8 +94,12 @@ $(PARTITION_STAMPS)/grt.done: $(PARTITION_STAMPS)/grt.sha $(PARTITION_STAMPS)/ct
 	$(PARTITION_ORFS) do-5_1_grt
 	touch $@
 
+# Detailed routing takes 12 threads, since nothing else runs beside it in a build from scratch (65
+# minutes at 8 threads in run partition-final7). The count is fixed, so that the stage repeats exactly.
+PARTITION_ROUTE_CORES = 12
+
 $(PARTITION_STAMPS)/route.done: $(PARTITION_STAMPS)/route.sha $(PARTITION_STAMPS)/grt.done
-	$(PARTITION_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(PARTITION_ORFS) NUM_CORES=$(PARTITION_ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 # ECO: pins over the slew limit on the routed partition get a faster threshold flavour of their driver,
