@@ -36,7 +36,7 @@ The static IR drop limit of 3% per rail is shared between the levels: 0.5% insid
 Hand-off views
 --------------
 
-``make handoff`` copies the views of the built databases into ``build/handoff`` and writes ``MANIFEST.txt`` last, with each file's size, checksum, source run and commit. It runs no flow stage, and it fails when an input is missing, older than the sign-off run it should follow, or different from what sign-off read.
+In run release-1.0, ``make handoff`` on the release build wrote 27 files and the manifest. ``make handoff`` copies the views of the built databases into ``build/handoff`` and writes ``MANIFEST.txt`` last, with each file's size, checksum, source run and commit. It runs no flow stage, and it fails when an input is missing, older than the sign-off run it should follow, or different from what sign-off read.
 
 ================================  ==================================================================
 view                              source
@@ -56,19 +56,19 @@ The partition's views are written from its routed database with the flow's merge
 Clock entry and insertion
 -------------------------
 
-The clock enters at the middle of the north edge. Two branch buffers beside the port drive a tap midway between each pair of partitions, and each tap drives the two partitions' ``clk`` pins. The top's own registers hang on a local tree behind a chain of delay buffers that holds them near the partitions' register arrival. In the closing build (run top-flat7) the arrivals from the ``clk`` port are:
+The clock enters at the middle of the north edge. Two branch buffers beside the port drive a tap midway between each pair of partitions, and each tap drives the two partitions' ``clk`` pins. The top's own registers hang on a local tree behind a chain of delay buffers that holds them near the partitions' register arrival. In the release build (run release-1.0) the arrivals from the ``clk`` port are:
 
 =========  =====================  ========================  =========================
 instance   clock pin (SS / FF)    registers, mean (SS/FF)   registers, max (SS / FF)
 =========  =====================  ========================  =========================
-u_part0    148.5 / 119.2 ps       431.2 / 298.4 ps          478.7 / 338.4 ps
-u_part1    150.4 / 122.0 ps       434.0 / 301.9 ps          481.5 / 341.9 ps
-u_part2    148.3 / 117.8 ps       426.8 / 295.0 ps          474.0 / 334.8 ps
-u_part3    156.9 / 126.2 ps       439.7 / 305.4 ps          487.2 / 345.4 ps
-top        0.0                    444.3 / 265.5 ps          526.9 / 308.2 ps
+u_part0    154.4 / 125.0 ps       438.1 / 304.4 ps          467.2 / 337.8 ps
+u_part1    142.9 / 113.6 ps       421.3 / 290.6 ps          450.4 / 323.9 ps
+u_part2    158.1 / 129.8 ps       443.0 / 310.1 ps          472.1 / 343.5 ps
+u_part3    148.8 / 119.8 ps       429.6 / 297.8 ps          458.7 / 331.2 ps
+top        0.0                    444.0 / 265.9 ps          489.4 / 305.7 ps
 =========  =====================  ========================  =========================
 
-Each partition's port budgets assume 272.6 ps at SS (171.1 ps at FF) from its ``clk`` pin to the mean register, its own clock record alone. In context the latency is 278.5 to 283.6 ps at SS and 177.2 to 179.9 ps at FF. Insertion is 526.9 ps at SS, within the 595 ps limit, and skew over both levels is 156.8 ps at SS and 114.4 ps at FF, over the 100 ps limit (see the README's open items). The full tables are in ``runs/excerpts``.
+Each partition's port budgets assume 270.7 ps at SS (169.9 ps at FF) from its ``clk`` pin to the mean register, its own clock record alone. In context the latency is 278.3 to 284.9 ps at SS and 176.9 to 180.3 ps at FF. Insertion is 489.4 ps at SS, within the 595 ps limit. Skew over both levels is 96.6 ps at SS, within the 100 ps limit, and 109.3 ps at FF, over it (see the README's open items); the earliest pins at FF are the top's staging SRAMs (234.2 ps). The partitions' clock pins are 15.2 ps apart at SS and 16.2 ps at FF, against the plan's 15 ps: the arms from the taps to ``u_part0``, ``u_part2`` and ``u_part3`` are routed on M4 (and M2) along the north edge, the arm to ``u_part1`` on M6 and M7. The full tables are in ``runs/excerpts/release-1.0-clock-record-ss.txt``, ``-ff.txt`` and ``release-1.0-handoff-clock-report.txt``.
 
 The partition's Liberty views give each input a hold time from the block's own clock and data delays without their derate, so on the worst link into a partition the top read 23.4 ps more slack than flat timing at FF (run top-flat6). The top's ECO repairs those links with 24 ps of extra hold uncertainty at the partitions' clock pins, and flat timing is the check for them. An integrator who times the top on these views must add the same margin or time it flat.
 

@@ -93,3 +93,10 @@ partition-tree-t1..t4,6d28c0e with trial post-tree scripts (separate work area),
 partition-tree-t2-routed,6d28c0e with trial t2's post-tree script (separate work area),dpa_partition,tree to final stage at 3 threads,120.5,,3.9,0,0,,,skew 104.1 to 57.7 ps at SS and 81.3 to 49.4 ps at FF on the final database with its SPEF; 12 router passes; ECO 1 slew and 14 hold swaps; IR drop and sign-off not run
 top-pending9,5621839,dpa_top,signoff --only lock slack electrical,53.8,,7.2,,,,,pending list after top-signoff9: hold row removed and slack passes 36 of 36; electrical open on its updated slew row
 top-ecohold5,06151b4 (separate work area),dpa_top,incremental detailed route of the unchanged first-step database (stopped),,,,,,,,no cell or net changed; stopped at 30% of the first pass on the same DRT-1231 pin (u_assign.g_entry[59].entry_code[3] SE)
+top-balance1,1fc7f15 with the clock balance step (separate work area),dpa_top,first ECO step with clock gate balance (stopped),,,,,,,,28 gates planned on the route stage's extraction; repair_design stopped on EST-0104 after the moves
+top-balance2,1fc7f15 with the clock balance step (separate work area; 8 threads),dpa_top,first ECO step with clock gate balance,14.2,,-243.8,,0,,,tail gate taken to the register tree's root net: root load 24.6 to 79.1 fF; top registers 420.4 to 694.8 ps at SS (402.5 to 527.0 without the step); not adopted
+top-balance3,1fc7f15 with the revised clock balance step (separate work area),dpa_top,clock gate balance on the placement estimate (no routing),,,,,,,,27 gates planned; tail group 32.7 ps earlier on the estimate (56.3 planned on the extraction); delay-buffered groups 23 to 25 ps later; mean 2.7 ps later; no other group moved more than 4 ps
+views-nodrive,1fc7f15 with views written without driving cells (scratch),dpa_partition,fast view and top hold at the partition pins (closing database of top-flat7),,,,,,,,input hold arcs 3.5 to 4.8 ps longer; worst link into u_part0..3 reads 96.7 25.0 34.0 67.3 ps at FF (100.9 29.5 37.7 71.0 with the old views; flat 78.8 5.9 16.4 46.7)
+release-1.0,1fc7f15,both,make signoff from an empty build folder (clean checkout; 192.8 min wall time),53.2,0,5.8,227,0,5730,,partition SIGNOFF PASS; top SIGNOFF OPEN (electrical: 35 slew pins at SS worst 516 ps); flat timing passes SS and FF in both modes (hold +5.1 ps FF); clock record: insertion 489.4 ps SS; skew 96.6 ps SS passes and 109.3 ps FF fails; own checks pass; failed only on clock-record
+release-1.0-partition,1fc7f15,dpa_partition,signoff run --release on the release-1.0 build,129.4,0,9.2,0,0,6875,,SIGNOFF PASS (28 checks); 43.4 mW
+release-1.0-top,1fc7f15,dpa_top,signoff run --release on the release-1.0 build,53.2,0,5.8,227,0,5730,,SIGNOFF FAIL: 28 groups pass; electrical fails (35 pins over 320 ps at SS; worst 516 ps at wire9506/A); 217.8 mW

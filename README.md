@@ -2,66 +2,65 @@
 
 Ampthill-DPA is the raw-data parse and decode engine of an analytics accelerator, in ASAP7 at 850 MHz (1176 ps at SS, 0.63 V, 100 C). Host data arrives as 512-bit beats, is staged in two input SRAMs and dealt in 128-bit segments to four copies of one hardened partition. Each partition runs six lanes, and each lane interleaves two streams (CSV, JSON or compressed blocks) through a two-cycle transition loop on its own 256x64 table SRAM, retiring one state transition per cycle. Field chunks come back packed in 128-bit words and leave through two output SRAMs as 512-bit beats. At 8-bit symbols the engine takes 24 bytes per cycle (20.4 GB/s).
 
+**Release 1.0 is not signed off.** `dpa_partition` gives SIGNOFF PASS, and `dpa_top` gives SIGNOFF FAIL at release (SIGNOFF OPEN in `make signoff`) on one group, electrical: 35 data pins over the 320 ps slew limit at SS. The project's clock record misses skew at FF (109.3 ps against 100 ps). Every other check passes. The open items are listed below and in `signoff/pending`.
+
 ![Top level after routing](doc/images/dpa_top.png)
 
-The top level after detailed routing, the three ECO steps and the final stage (run top-signoff9, commit 6d28c0e): `u_part0` to `u_part3` in blue, the staging SRAMs in the centre, logic cells in green, flops in yellow, buffers and link repeaters in pink. The top's flops and clock gates stay in the centre, each gate beside its registers, and the channels and edges hold repeaters, port buffers and the trunk's taps.
+The top level of release 1.0 after detailed routing, the three ECO steps and the final stage (run release-1.0): `u_part0` to `u_part3` in blue, the staging SRAMs in the centre, logic cells in green, flops in yellow, buffers and link repeaters in pink. The top's flops and clock gates stay in the centre, each gate beside its registers, and the channels and edges hold repeaters, port buffers and the trunk's taps.
 
 ## Status
 
-The design is **not signed off**. The figures below come from `make signoff` at commit 6d28c0e, run as one command on the build folder of the previous build, so that only the stages whose inputs had changed ran again: the partition's ECO, final stage and views (the ECO wrote the same database to the byte), and the top from its second ECO step. The command took 54 minutes and failed at its end on flat timing and the clock record, as listed below. A row that names another run says so. `make signoff` has not yet been run from an empty build folder at these commits, so its wall time from scratch is not measured.
+Release 1.0 is commit 1fc7f15 (tag `v1.0` is the commit that adds these notes to it, with no change to the design or the flow). Every figure below comes from run release-1.0: `make signoff` as one command on a clean checkout of 1fc7f15 with an empty build folder, at the Makefile's pinned thread counts, which took 192.8 minutes of wall time (3 h 13 min) and failed at its end on the clock record only, followed by `signoff run --release` at both levels and `make handoff` on the same build. A row that names another run says so.
 
-- `dpa_partition` gives **SIGNOFF PASS** (28 checks, run partition-signoff9): setup +133.7 ps at SS, hold +3.3 ps at FF.
-- `dpa_top` gives **SIGNOFF OPEN** (run top-signoff9): 28 groups pass, among them slack (setup +53.8 ps at SS, hold +13.0 ps at SS and +7.2 ps at FF), drc, lvs, equivalence, mutants, gate-level simulation (24 of 24), clocks, IR drop and routing. Only the slew row of `signoff/pending` stays open: 21 pins over the limit at SS, worst 486 ps (37 pins, worst 688 ps, in top-signoff7).
-- Flat timing passes setup and hold at SS in both modes, and every path into and out of each partition at FF. It misses hold at FF by 2.0 ps at 7 endpoints inside the partitions (run top-flat7). The clock record passes insertion (526.9 ps at SS) and misses skew (156.8 ps at SS and 114.4 ps at FF against 100 ps).
-- The top's ECO now runs in three steps: repair and route on the routed top, repair of slew and hold on that step's extraction in a session of its own, and threshold swaps for the pins still over the slew limit. The hold round that stopped on EST-0104 is gone (run record "Top ECO on the routed parasitics").
-- A trial of the partition's post-tree step brought the routed partition's skew from 104.1 ps to 57.7 ps at SS (run record "Partition clock tree"). That change, and a 13 ps hold margin in the partition's ECO (8 ps before), are committed after the closing build. `make` therefore rebuilds the partition from its tree step and the top from synthesis, and no figure in this README comes from either change yet.
-- A field reaches the output port at most 3 cycles after its packed word fills, in every bench run without backpressure (35,249 words, bound 9), by the simulation-only check in the top RTL (Verification, section "Output latency").
-
-Each row names the run (in `runs/`) that gave its figure.
+- `dpa_partition` gives **SIGNOFF PASS** at release (28 checks pass): setup +129.4 ps at SS, hold +9.2 ps at FF, 43.4 mW.
+- `dpa_top` gives **SIGNOFF FAIL** at release (28 groups pass, electrical fails; in `make signoff` the same result reads SIGNOFF OPEN, because the slew row of `signoff/pending` is open). Slack passes every mode and corner: setup +53.2 ps at SS, hold +26.2 ps at SS, +16.3 ps at TT and +5.8 ps at FF. 35 data pins are over the slew limit at SS, worst 516 ps at `wire9506/A`.
+- Flat timing of both levels together passes setup and hold at SS and FF in both modes (worst hold +5.1 ps at FF, setup +56.0 ps at SS).
+- The clock record passes insertion (489.4 ps at SS against 595 ps) and skew at SS (96.6 ps), and misses skew at FF: 109.3 ps against 100 ps, from the top's staging SRAMs at 234.2 ps to `u_part2`'s registers at 343.5 ps.
+- The project's own checks pass: scan shift through all 69 chains (0 mismatches in 51,583 bits and 1,469,248 flop values), the scan-input proofs of both levels, the four-state reset check, the targets and the clock gate spread.
+- A field reaches the output port at most 3 cycles after its packed word fills, in every bench run without backpressure (35,249 words, bound 9), by the simulation-only check in the top RTL (Verification, section "Output latency"; top bench at commit 0d7f853, and the same bench passes in release-1.0).
+- `make handoff` wrote all 27 hand-off views and their manifest from the release build (see doc/integration.rst).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| throughput, workload run | at least 24 bytes a cycle | 24.00 at both levels | top-signoff9 and partition-signoff9 |
+| throughput, workload run | at least 24 bytes a cycle | 24.00 at both levels | release-1.0 |
 | field latency without backpressure | at most 9 cycles from the packed word filling | 3 cycles at worst over 35,249 words in the 12 bench runs | top bench at commit 0d7f853, Verification |
-| bench runs | every run passes | 12 of 12 runs at the top; partition passes | top-signoff9, partition-signoff9 |
-| mutants | 26 of 30 and 14 of 20 caught | top 28 of 30 (1 proved equivalent) and 19 of 20; the survivors are ones that no input reaches (Verification, section "Mutants"); partition 30 of 30 and 20 of 20 | top-signoff9, partition-signoff9 |
-| coverage | 90% of lines and branches | top 100% of 773 lines and 309 branches; partition 100% of 330 lines and 160 branches | top-signoff9, partition-signoff9 |
-| partition cells | about 27,000 (estimate) | 32,126 logic cells, 34,727 in all, at `LANES` = 6, in the first synthesis; 34,863 in synthesis now | partition-p3 synthesis, partition-signoff9 |
-| top's own cells | about 14,000 (estimate) | 24,535 | top-p1 synthesis, top-signoff9 |
-| partition outline | 54% starting utilization, die at most 18,362 um2 | die 145.314 x 126.360 um (18,362 um2), core 140.994 x 122.040 um | partition-signoff9 |
-| top outline | die at most 97,092 um2 | 746.856 x 130.0 um (97,091 um2) | top-signoff9 |
-| plain channels | at most 12 um | 11.79 um and 11.79 um | `make targets` in the closing run |
-| clock gate spread | every gate within 70 um of its registers, no macro between | partition 159 gates, farthest 62.7 um; top 145 gates, farthest 66.8 um | `make gate-spread-check` in the closing run |
-| scan chains | at most 800 flops, none across a partition edge | partition 15 chains, longest 665; top's own 9, longest 674; all 69 flushed through the routed top, 0 mismatches in 1,469,248 flop values | `make partition-scan-check` and `make top-scan-check` in the closing run |
-| SLVT share | at most 35% of cells | partition 20.1%, top 8.5% | `make targets` in the closing run |
-| hold buffers | under 10% of cell area | partition 1.34%, top 5.76% | `make targets` in the closing run |
-| skew | at most 100 ps across both levels | **missed**: 156.8 ps at SS, 114.4 ps at FF; the partition alone spreads 104.1 ps at SS and the top's own registers 120.6 ps | `make clock-record` (run top-flat7), partition-signoff9 |
-| insertion delay | at most 595 ps | 526.9 ps at SS, 345.4 ps at FF | top-flat7 |
-| static IR drop | 0.5% partition, 2.5% top | partition 0.253% VDD; top 2.09% VDD, fed at 333 VDD and 312 VSS bump points | partition-signoff9, top-signoff9 |
-| global route | no overflow | partition 0; top 272 edges on M6 and M7 left to the detailed router | closing build (route stage at commit 11bb9ed) |
-| detailed route | no violation | partition 0; top 0 after the route and after each of the ECO's two routes | closing run |
-| timing at sign-off | setup and hold closed, every mode and corner | top setup +53.8 ps (SS), hold +13.0 ps (SS), +15.9 ps (TT), +7.2 ps (FF); partition setup +133.7 ps, hold +3.3 ps (FF) | top-signoff9, partition-signoff9 |
-| flat timing at SS and FF | setup and hold closed | setup +59.0 ps (SS); hold +13.3 ps (SS); **hold -2.0 ps (FF) at 7 endpoints inside the partitions**, in both modes | `make flat-timing` (run top-flat7) |
-| slew | at most 320 ps (data), 60 ps (clock at TT) | partition passes; top **21 data pins over** at SS (worst 486 ps, ends of links that detour); clock pins pass (37.5 ps at TT) | partition-signoff9, top-signoff9 |
-| partition at sign-off | SIGNOFF PASS | SIGNOFF PASS; 43.4 mW; gate-level simulation 24 of 24 runs | partition-signoff9 |
-| top at sign-off | SIGNOFF PASS | **SIGNOFF OPEN**: 28 groups pass; electrical open on its row in `signoff/pending`; 217.9 mW | top-signoff9 |
-| four-state reset check | no control output unknown after reset | passes; fails without a reset | `make xcheck` in the closing run |
+| bench runs | every run passes | 12 of 12 runs at the top; partition passes | release-1.0 |
+| mutants | 26 of 30 and 14 of 20 caught | top 28 of 30 (1 proved equivalent) and 19 of 20; the survivors are ones that no input reaches (Verification, section "Mutants"); partition 30 of 30 and 20 of 20 | release-1.0 |
+| coverage | 90% of lines and branches | 100% of lines and branches at both levels | release-1.0 |
+| partition cells | about 27,000 (estimate) | 32,126 logic cells, 34,727 in all, at `LANES` = 6, in the first synthesis; 34,863 in synthesis now; 37,379 placed | partition-p3 synthesis, release-1.0 |
+| top's own cells | about 14,000 (estimate) | 24,535 in synthesis, 35,432 placed | top-p1 synthesis, release-1.0 |
+| partition outline | 54% starting utilization, die at most 18,362 um2 | die 145.314 x 126.360 um (18,362 um2), core 140.994 x 122.040 um | release-1.0 |
+| top outline | die at most 97,092 um2 | 746.856 x 130.0 um (97,091 um2) | release-1.0 |
+| plain channels | at most 12 um | 11.79 um and 11.79 um | release-1.0 (`make targets`) |
+| clock gate spread | every gate within 70 um of its registers, no macro between | top 145 gates, farthest register 67.2 um | release-1.0 (`make gate-spread-check`) |
+| scan chains | at most 800 flops, none across a partition edge | partition 15 chains, longest 665; top's own 9, longest 674; all 69 flushed through the routed top, 0 mismatches | release-1.0 (`make partition-scan-check`, `make top-scan-check`) |
+| SLVT share | at most 35% of cells | partition 20.2%, top 8.5% | release-1.0 (`make targets`) |
+| hold buffers | under 10% of cell area | partition 1.27%, top 5.37% | release-1.0 (`make targets`) |
+| skew | at most 100 ps across both levels | 96.6 ps at SS; **109.3 ps at FF, missed**; the partition alone spreads 49.0 ps at SS and 48.0 ps at FF | release-1.0 (`make clock-record`, `make partition-clock-record`) |
+| insertion delay | at most 595 ps | 489.4 ps at SS, 343.5 ps at FF | release-1.0 (`make clock-record`) |
+| static IR drop | 0.5% partition, 2.5% top | top 2.09% VDD, fed at 333 VDD and 312 VSS bump points; partition passes its 0.5% | release-1.0 |
+| global route | no overflow | partition 0; top 227 edges left to the detailed router | release-1.0 |
+| detailed route | no violation | 0 at both levels, after the route and after each of the top ECO's routes | release-1.0 |
+| timing at sign-off | setup and hold closed, every mode and corner | top setup +53.2 ps (SS), hold +26.2 ps (SS), +16.3 ps (TT), +5.8 ps (FF); partition setup +129.4 ps, hold +9.2 ps (FF) | release-1.0 |
+| flat timing at SS and FF | setup and hold closed | passes in both modes: setup +56.0 ps (SS), hold +28.2 ps (SS) and +5.1 ps (FF) | release-1.0 (`make flat-timing`) |
+| slew | at most 320 ps (data), 60 ps (clock at TT) | partition passes; top **35 data pins over** at SS (worst 516 ps, ends of links that detour); clock pins pass (38.7 ps) | release-1.0 |
+| partition at sign-off | SIGNOFF PASS | SIGNOFF PASS at release; 43.4 mW | release-1.0 |
+| top at sign-off | SIGNOFF PASS | **SIGNOFF FAIL** at release, electrical; 217.8 mW | release-1.0 |
+| four-state reset check | no control output unknown after reset | passes from cycle 3 | release-1.0 (`make xcheck`) |
 
 The cell counts are the specification's estimates and stay off: six lanes are needed for 24 bytes a cycle, so `LANES` stays at 6 although five lanes would come nearer 27,000 cells (see the specification, section "Levels and parameters"). The RTL is frozen (see the specification, section "RTL freeze"), with two changes after it: the partition's reset fix of commit 5db74b4 and the simulation-only latency check in the top RTL.
 
+The release notes are in `doc/release.rst`. Short excerpts of the release run's reports (worst setup and hold paths of both levels, the top's slew list, flat timing, the clock record of every instance at SS and FF) are in `runs/excerpts/release-1.0-*`, cut by `scripts/report_excerpts.sh`; the run's figures are in `runs/signoff.csv`.
+
 ## Open items
 
-In the order we expect to take them:
+- Slew at the top: 35 data pins over 320 ps at SS (worst 516 ps). They end links that the router took far from the straight line, in the centre and along the partitions' north edge, and they need more routing room there (row in `signoff/pending`).
+- Skew at FF: 109.3 ps against 100 ps. The staging SRAMs of the top are the earliest pins (234.2 ps) and `u_part2`'s registers the latest (343.5 ps). The partitions' clock pins are 16.2 ps apart at FF (113.6 ps at `u_part1`, 129.8 ps at `u_part2`), against the plan's 15 ps.
+- The trunk's arms to the partitions' clock pins run on M4 and M2 along the north edge, not on M6 and M7.
+- The top's link registers hang on the local tree in the centre, not on their pair's trunk branch as planned; the choice is not yet written in the specification.
+- The partition's Liberty views carry the input ports' driving cells, which make their input hold checks a few picoseconds easier than flat timing; the top's ECO covers the difference with extra hold uncertainty at the partitions' clock pins, and flat timing is the check.
 
-- Skew over both levels: 156.8 ps at SS. The partition's post-tree change (committed, not yet built through the top) takes the partition to about 58 ps. The top's own registers then set the spread (406.3 to 526.9 ps at SS, the latest in `u_ingress`), so the top's local tree needs the same reading.
-- Hold inside the partitions in flat timing at FF: 7 endpoints at -0.21 to -2.05 ps. The partition's ECO judged its 8 ps margin on the flow's extraction, where sign-off reads 4.9 ps less. The margin is now 13 ps (committed, not yet built), and the gap between the two extractions is not traced.
-- The partition's Liberty views leave the derate out of their input hold times, so the top read the worst link into a partition 23.4 ps more optimistic than flat timing (run top-flat6). The top's ECO covers this with extra hold uncertainty at the partitions' clock pins, and views with the derated checks would be the proper fix.
-- Slew: 21 pins over 320 ps at SS (worst 486 ps). They end links that the router took far from the straight line, in the centre and along the partitions' north edge (net8809: 277 um for pins 54 um apart). They need more routing room there.
-- The trunk's arms to the partitions' clock pins run on M4 along the north edge already at the flow's route stage (76.7 um of M4 on `clk_tap_east_1`), not on M6 and M7.
-- The top's link registers hang on the local tree in the centre, not on the trunk branches as planned.
-- `make signoff` from an empty build folder has not been timed at these commits, and no release has been made.
-
-The project's own open items and the sign-off checks that still fail are listed in `signoff/pending`. Hand-off views (`make handoff`) are written from the closing build.
+The project's own open items and the sign-off checks that still fail are listed in `signoff/pending`.
 
 ## Building
 
@@ -93,5 +92,5 @@ The project needs OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD and OpenSTA (`s
 | `flow/` | ORFS configurations and the project's floorplan, pin, macro, power-grid, scan and clock scripts |
 | `scripts/` | the project's own checks |
 | `signoff/`, `designs/` | sign-off configurations and design descriptions |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, release notes |
 | `runs/` | run table and records |
