@@ -66,7 +66,7 @@ $(TOP_STAMPS)/route.sha: $(TOP_STAMPS)/grt.sha dpa-flow-force
 	$(call top-digest,$(TOP_ROUTE_INPUTS),$<)
 
 $(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/route.sha dpa-flow-force
-	$(call top-digest,$(TOP_ECO_INPUTS),$< flow/top/eco.tcl flow/top/eco_procs.tcl flow/top/long_links.tcl)
+	$(call top-digest,$(TOP_ECO_INPUTS),$< flow/top/eco.tcl flow/top/eco_procs.tcl flow/top/long_links.tcl flow/top/clock_balance.tcl)
 
 $(TOP_STAMPS)/eco_hold.sha: $(TOP_STAMPS)/eco.sha dpa-flow-force
 	$(call top-digest,$(TOP_ECO_INPUTS),$< flow/top/eco_hold.tcl flow/top/eco_procs.tcl flow/top/long_links.tcl)

@@ -100,3 +100,5 @@ views-nodrive,1fc7f15 with views written without driving cells (scratch),dpa_par
 release-1.0,1fc7f15,both,make signoff from an empty build folder (clean checkout; 192.8 min wall time),53.2,0,5.8,227,0,5730,,partition SIGNOFF PASS; top SIGNOFF OPEN (electrical: 35 slew pins at SS worst 516 ps); flat timing passes SS and FF in both modes (hold +5.1 ps FF); clock record: insertion 489.4 ps SS; skew 96.6 ps SS passes and 109.3 ps FF fails; own checks pass; failed only on clock-record
 release-1.0-partition,1fc7f15,dpa_partition,signoff run --release on the release-1.0 build,129.4,0,9.2,0,0,6875,,SIGNOFF PASS (28 checks); 43.4 mW
 release-1.0-top,1fc7f15,dpa_top,signoff run --release on the release-1.0 build,53.2,0,5.8,227,0,5730,,SIGNOFF FAIL: 28 groups pass; electrical fails (35 pins over 320 ps at SS; worst 516 ps at wire9506/A); 217.8 mW
+top-balance4,1fc7f15 with the revised clock balance step (separate work area; 8 threads; niced),dpa_top,first ECO step with clock gate balance,40.8,,-20.6,,0,,,27 gates moved and 27 delay buffers; tail root buffer beside its gate; top registers 401.1 to 480.6 ps at SS on the step's extraction (402.5 to 527.0 without the step); 55 slew pins after the step; kept
+top-post1,1fc7f15 with the clock balance step and the trunk arm guides (copy of the release-1.0 build),both,make signoff from the top's first ECO step (166.0 min beside a CI run),45.5,0,4.7,227,0,5822,,partition SIGNOFF PASS; top SIGNOFF OPEN (electrical: 51 slew pins at SS worst 566 ps; 35 in release-1.0); arms on M6; clock pins within 2.5 ps; skew 98.7 ps SS and 77.0 ps FF (pass); insertion 474.2 ps SS; flat timing passes (hold +4.7 ps FF); own checks pass

@@ -15,6 +15,7 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
 source [file join [file dirname [file normalize [info script]]] long_links.tcl]
 source [file join [file dirname [file normalize [info script]]] eco_procs.tcl]
+source [file join [file dirname [file normalize [info script]]] clock_balance.tcl]
 
 # WIRES OF CHANGED NETS
 # The nets that the repair changes are estimated from placement, and the links that the ECO of run
@@ -76,8 +77,10 @@ proc summary {label} {
 }
 
 extract 5_eco_before
+set balance [balance_plan]
 set clock_misses [summary "before"]
-set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $clock_misses}]
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $clock_misses \
+  + [llength $balance]}]
 if {[worst_slack -min] < 0} {
   incr misses
 }
@@ -85,7 +88,7 @@ if {[worst_slack -max] < 0} {
   incr misses
 }
 if {$misses == 0} {
-  puts "ECO: no slew, capacitance, clock slew, setup or hold miss; the routed database is kept"
+  puts "ECO: no slew, capacitance, clock slew, setup or hold miss and no clock gate to move; the routed database is kept"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
   puts "ECO done"
@@ -95,6 +98,20 @@ if {$misses == 0} {
 set before [cells_before]
 remove_fillers
 global_route -start_incremental
+
+# CLOCK GATES (flow/top/clock_balance.tcl), before the repairs, which then see the new arrivals. The
+# moves leave nets marked for a parasitics update, on which repair_design stops (EST-0104, trial
+# top-balance1), so the estimate is made again after them and the extraction read over it, which
+# leaves the moved clock pins without wire of their own until the closing extraction.
+foreach name [balance_apply $balance] {
+  dict unset before $name
+}
+if {[llength $balance] > 0} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
+  }
+}
 
 # CLOCK SLEW
 # A leaf net whose far sinks see a slow edge gets a buffer beside them, which drives those sinks alone.

@@ -108,6 +108,7 @@ proc place_and_route {before label scope} {
     -congestion_report_file $::env(REPORTS_DIR)/congestion_${label}.rpt
   release_long_links $held
   if {$scope eq "all"} {
+    guide_trunk_arms
     set unwired 0
     foreach net [$block getNets] {
       if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
@@ -123,7 +124,32 @@ proc place_and_route {before label scope} {
   # The router writes its last violations to the report; the ECO stops unless there are none.
   set drc_report $::env(REPORTS_DIR)/5_${label}_drc.rpt
   file delete $drc_report
-  detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_${label}.log -verbose 1
+  # Routing only the changed nets, the router can stop on a pin that it finds no access point for, on a
+  # net that the repair did not touch (DRT-1231, trials top-ecohold1, 2 and 5). The wires of every net
+  # on that pin's cell are then taken off too and the route starts again, up to four times.
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_${label}.log \
+        -verbose 1} message]} break
+    if {$scope ne "changed" || $attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+      error $message
+    }
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "ECO $label: the router named pin $pin, which is not in the database: $message"
+    }
+    set freed {}
+    foreach other [[$iterm getInst] getITerms] {
+      set net [$other getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+      lappend freed [$net getName]
+    }
+    puts "ECO $label: no access point for $pin (attempt $attempt); wires of [join $freed {, }] taken off, routing again"
+    file delete $drc_report
+  }
   if {![file exists $drc_report]} {
     error "ECO $label: the detailed router wrote no violation report"
   }
@@ -142,3 +168,91 @@ proc place_and_route {before label scope} {
   global_connect
 }
 
+
+# TRUNK ARMS ON M6 AND M7
+# The global router keeps a clock net to the clock layers, M6 and M7, only when no pin on it is a
+# register clock pin, and the partition's view makes its clk pin one. Each arm from a tap buffer to a
+# partition's clock pin is therefore routed as a signal: on the release run's database three of the four
+# arms ran along the strip over the partitions' north edge on M4, one of them 38 um on M2, while the
+# arm to u_part1 took M6 and M7. The arms' wire delay spread 23.6 to 39.1 ps at FF, which put u_part2's
+# clock pin 16.4 ps behind u_part1's and its registers at the late end of the skew at FF (run
+# release-1.0, trace in the run record "Clock trunk arms"). Before the router routes every net again,
+# each arm's guides are replaced by a path on M6 and M7: the tap's output pin from M1 up, a band of M6 and
+# M7 from the tap to the pin 13 cells of the routing grid high under the die's north edge, and the
+# pin's column on M5.
+proc snap {value cell origin} {
+  return [expr {$origin + (($value - $origin) / $cell) * $cell}]
+}
+
+proc guide_trunk_arms {} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set die_top [[$block getDieArea] yMax]
+  set arms 0
+  foreach net [$block getNets] {
+    if {![string match clk_tap_* [$net getName]]} continue
+    set old [$net getGuides]
+    if {![llength $old]} {
+      error "trunk arms: $net has no guides from the global router"
+    }
+    # The routing grid's cell size and origin, from the router's own guides on this net.
+    set cell 0
+    foreach guide $old {
+      set box [$guide getBox]
+      foreach size [list [expr {[$box xMax] - [$box xMin]}] [expr {[$box yMax] - [$box yMin]}]] {
+        if {$size > 0 && ($cell == 0 || $size < $cell)} { set cell $size }
+      }
+    }
+    set origin_y [[[lindex $old 0] getBox] yMin]
+    set driver {}
+    set sink {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$iterm isOutputSignal]} {
+        set driver [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      } else {
+        set sink [list $x $y]
+      }
+    }
+    if {![llength $driver] || ![llength $sink]} {
+      error "trunk arms: [$net getName] lacks a driver or a sink"
+    }
+    set ox [[[lindex $old 0] getBox] xMin]
+    lassign $driver dx_low dy_low dx_high dy_high
+    lassign $sink sx sy
+    set dx0 [snap $dx_low $cell $ox]
+    set dy0 [snap $dy_low $cell $origin_y]
+    set dx1 [expr {[snap $dx_high $cell $ox] + $cell}]
+    set dy1 [expr {[snap $dy_high $cell $origin_y] + $cell}]
+    set sx0 [snap $sx $cell $ox]
+    set sy0 [snap $sy $cell $origin_y]
+    set band_low [expr {max(0, [snap $die_top $cell $origin_y] - 12 * $cell)}]
+    set boxes {}
+    # {layer via-layer box}: a guide on one layer, with the layer that its vias reach.
+    foreach layer {M1 M2 M3 M4 M5 M6} up {M2 M3 M4 M5 M6 M7} {
+      lappend boxes [list $layer $up $dx0 $dy0 $dx1 $dy1]
+    }
+    foreach layer {M5 M7} up {M6 M7} {
+      lappend boxes [list $layer $up $dx0 [expr {min($dy0, $band_low)}] $dx1 $die_top]
+    }
+    foreach layer {M6 M7} {
+      lappend boxes [list $layer $layer [expr {min($dx0, $sx0)}] $band_low [expr {max($dx1, $sx0 + $cell)}] $die_top]
+    }
+    foreach layer {M5 M6} up {M6 M6} {
+      lappend boxes [list $layer $up $sx0 [expr {min($sy0, $band_low)}] [expr {$sx0 + $cell}] $die_top]
+    }
+    $net clearGuides
+    foreach entry $boxes {
+      lassign $entry layer up x0 y0 x1 y1
+      odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $up] \
+        [odb::new_Rect $x0 $y0 $x1 [expr {min($y1, $die_top)}]] 0
+    }
+    incr arms
+  }
+  if {$arms != 4} {
+    error "trunk arms: expected 4 arm nets, found $arms"
+  }
+  puts "Trunk arms: guides of $arms arms replaced by M6 and M7"
+}

@@ -10,7 +10,7 @@ The top level of release 1.0 after detailed routing, the three ECO steps and the
 
 ## Status
 
-Release 1.0 is commit 1fc7f15 (tag `v1.0` is the commit that adds these notes to it, with no change to the design or the flow). Every figure below comes from run release-1.0: `make signoff` as one command on a clean checkout of 1fc7f15 with an empty build folder, at the Makefile's pinned thread counts, which took 192.8 minutes of wall time (3 h 13 min) and failed at its end on the clock record only, followed by `signoff run --release` at both levels and `make handoff` on the same build. A row that names another run says so.
+Release 1.0 is commit 1fc7f15 (tag `v1.0` is the commit that adds its notes to it, with no change to the design or the flow). Every figure in this section and its table comes from run release-1.0: `make signoff` as one command on a clean checkout of 1fc7f15 with an empty build folder, at the Makefile's pinned thread counts, which took 192.8 minutes of wall time (3 h 13 min) and failed at its end on the clock record only, followed by `signoff run --release` at both levels and `make handoff` on the same build. A row that names another run says so.
 
 - `dpa_partition` gives **SIGNOFF PASS** at release (28 checks pass): setup +129.4 ps at SS, hold +9.2 ps at FF, 43.4 mW.
 - `dpa_top` gives **SIGNOFF FAIL** at release (28 groups pass, electrical fails; in `make signoff` the same result reads SIGNOFF OPEN, because the slew row of `signoff/pending` is open). Slack passes every mode and corner: setup +53.2 ps at SS, hold +26.2 ps at SS, +16.3 ps at TT and +5.8 ps at FF. 35 data pins are over the slew limit at SS, worst 516 ps at `wire9506/A`.
@@ -52,11 +52,19 @@ The cell counts are the specification's estimates and stay off: six lanes are ne
 
 The release notes are in `doc/release.rst`. Short excerpts of the release run's reports (worst setup and hold paths of both levels, the top's slew list, flat timing, the clock record of every instance at SS and FF) are in `runs/excerpts/release-1.0-*`, cut by `scripts/report_excerpts.sh`; the run's figures are in `runs/signoff.csv`.
 
+## Main after release 1.0
+
+Main carries two flow changes after `v1.0`, built in run top-post1: `make signoff` on a copy of the release build, so that the top ran again from its first ECO step with the partition as released (not from an empty build folder). Records: `runs/top-clock-trunk.rst` and `runs/top-clock-balance.rst`; excerpts `runs/excerpts/top-post1-*`.
+
+- The trunk's arms to the partitions' clock pins are now routed on M6 (the global router had routed them as signals, on M4 and M2, because the partition's clock pin is a register clock pin in its view); the ECO gives each arm guides on M6 and M7 before it routes the top again. The four clock pins are within 2.5 ps of each other (16.2 ps at FF in release-1.0).
+- The top's first ECO step balances its clock gate groups on the route stage's extraction. The top's registers span 51.2 ps at SS (77.0 ps in release-1.0).
+- Skew over both levels passes at both corners: 98.7 ps at SS and 77.0 ps at FF (insertion 474.2 ps at SS). Flat timing passes in both modes (hold +4.7 ps at FF), the project's own checks pass, and `make signoff` ended with every level and own check passed.
+- `dpa_top` stays SIGNOFF OPEN on electrical, and **slew is worse**: 51 pins over the limit at SS, worst 566 ps (35 pins, worst 516 ps, in release-1.0); the cause is not yet read. Setup +45.5 ps (SS), hold +4.7 ps (FF).
+
 ## Open items
 
-- Slew at the top: 35 data pins over 320 ps at SS (worst 516 ps). They end links that the router took far from the straight line, in the centre and along the partitions' north edge, and they need more routing room there (row in `signoff/pending`).
-- Skew at FF: 109.3 ps against 100 ps. The staging SRAMs of the top are the earliest pins (234.2 ps) and `u_part2`'s registers the latest (343.5 ps). The partitions' clock pins are 16.2 ps apart at FF (113.6 ps at `u_part1`, 129.8 ps at `u_part2`), against the plan's 15 ps.
-- The trunk's arms to the partitions' clock pins run on M4 and M2 along the north edge, not on M6 and M7.
+- Slew at the top: 51 data pins over 320 ps at SS in main (run top-post1; 35 in release 1.0). They end links that the router took far from the straight line, in the centre and along the partitions' north edge, and they need more routing room there (row in `signoff/pending`). Why the trunk arms and the balance step added pins is not yet read.
+- Skew at SS has 1.3 ps of margin in main: the top's registers stand about 45 ps behind the partitions' mean register at SS, because the route stage set the delay chain at the clock port against the slower arms; a build from the start lets that step see the arms' new delay. Main has not yet been built from an empty build folder.
 - The top's link registers hang on the local tree in the centre, not on their pair's trunk branch as planned; the choice is not yet written in the specification.
 - The partition's Liberty views carry the input ports' driving cells, which make their input hold checks a few picoseconds easier than flat timing; the top's ECO covers the difference with extra hold uncertainty at the partitions' clock pins, and flat timing is the check.
 
