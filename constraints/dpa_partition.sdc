@@ -41,11 +41,15 @@ set inputs [concat $down_inputs $up_inputs $reset_inputs $scan_inputs]
 set outputs [concat $down_outputs $up_outputs $scan_outputs]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $inputs $scan_enable]
+# The block's views leave every driving cell out, because write_timing_model counts a port's driving
+# cell into each of its arcs: with the input drivers the views' input hold arcs read 3.5 to 4.8 ps
+# shorter (run views-nodrive). The merged mode, which the flow runs, leaves the clock's driving cell
+# out as well.
+if {![info exists ::timing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [concat $inputs $scan_enable]
+}
 set_load 5.0 $outputs
-# The merged mode, from which the block's views are written, leaves the clock's driving cell out,
-# because write_timing_model would count it into every arc.
-if {$::timing_mode ne "flow"} {
+if {$::timing_mode ne "flow" && ![info exists ::timing_views]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
 }
 

@@ -39,11 +39,12 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 
 # HOLD INTO THE PARTITIONS
 # A partition's Liberty view holds each input's hold time from the block's own clock and data delays,
-# without the derate that flat timing puts on them. The link from g_dealer[1].link_data[15] into
-# u_part1 read +21.0 ps here and -2.4 ps at FF in flat timing (run top-flat6), 23.4 ps apart, so
-# while hold is repaired the partitions' clock pins carry 24 ps of hold uncertainty on top of the
+# without the derate that flat timing puts on them. With views written without driving cells, the
+# worst link into each partition read 17.6 to 20.6 ps better at the partition pins than in flat timing
+# at FF (run views-nodrive: 96.7, 25.0, 34.0 and 67.3 ps against 78.8, 5.9, 16.4 and 46.7 ps), so while
+# hold is repaired the partitions' clock pins carry 21 ps of hold uncertainty on top of the
 # constraints' 8 ps. It is taken off again before the constraints are written.
-set_clock_uncertainty -hold 32.0 [get_pins u_part*/clk]
+set_clock_uncertainty -hold 29.0 [get_pins u_part*/clk]
 repair_timing_helper -hold
 unset_clock_uncertainty -hold [get_pins u_part*/clk]
 place_and_route $before eco_hold all

@@ -16,6 +16,8 @@ read_liberty $nldm/fakeram_256x64.lib
 
 # DESIGN AND CONSTRAINTS
 read_db $source
+# The constraints leave the ports' driving cells out of a view (see the partition's constraints).
+set ::timing_views 1
 read_sdc $::env(VIEWS_SDC)
 
 # The top applies its own derates and uncertainty to the partition's arcs, so the view is written
