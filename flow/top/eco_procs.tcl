@@ -55,7 +55,9 @@ proc cells_before {} {
 # displacement limit to reach a channel: with the default, 11 of them found no row (DPL-0034, run
 # top-eco3). Every signal net on a cell that is new, resized or moved loses its wires, the global
 # router routes those nets again. With scope "all", every signal net then loses its wires for the
-# detailed router; with "changed", the detailed router routes only the nets without wires.
+# detailed router; with "changed", the detailed router routes only the nets without wires. With
+# "changed_or_keep" it does so too, but a route that cannot finish is given up, and the procedure
+# returns 0, so that the caller keeps the database it read; otherwise it returns 1.
 proc place_and_route {before label scope} {
   set block [ord::get_db_block]
   set locked {}
@@ -108,47 +110,44 @@ proc place_and_route {before label scope} {
     -congestion_report_file $::env(REPORTS_DIR)/congestion_${label}.rpt
   release_long_links $held
   if {$scope eq "all"} {
-    guide_trunk_arms
-    set unwired 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr unwired
-      }
-    }
-    puts "ECO $label: wires of $unwired signal nets taken off for the detailed router"
+    take_off_all_wires $label
   }
 
   # The router writes its last violations to the report; the ECO stops unless there are none.
   set drc_report $::env(REPORTS_DIR)/5_${label}_drc.rpt
   file delete $drc_report
   # Routing only the changed nets, the router can stop on a pin that it finds no access point for, on a
-  # net that the repair did not touch (DRT-1231, trials top-ecohold1, 2 and 5). The wires of every net
-  # on that pin's cell are then taken off too and the route starts again, up to four times.
+  # net that the repair did not touch (DRT-1231, trials top-ecohold1, 2 and 5: a scan enable pin of an
+  # unchanged register, whatever the ECO changed). The wires of every net on the cells within 5 um of
+  # that pin are then taken off too, so that the wires round the pin are laid anew, and the route
+  # starts again, up to three times in all. With "changed_or_keep", a route that still stops, stops
+  # again on the same pin or stops for another reason is given up.
+  # A stopped command leaves only its message number (DRT-1231) as the Tcl error, so the router's
+  # output is copied to a string as well as to the log, and the pin is read from there.
+  set stopped_pins {}
   for {set attempt 1} {1} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -output_maze $::env(RESULTS_DIR)/maze_${label}.log \
-        -verbose 1} message]} break
-    if {$scope ne "changed" || $attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    utl::teeStringBegin
+    set stopped [catch {detailed_route -output_drc $drc_report \
+      -output_maze $::env(RESULTS_DIR)/maze_${label}.log -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$stopped} break
+    file delete $drc_report
+    if {$scope eq "all"} {
       error $message
     }
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL"} {
-      error "ECO $label: the router named pin $pin, which is not in the database: $message"
+    set pin ""
+    regexp {DRT-1231\] Pin (\S+) does not have access point} $output -> pin
+    if {$pin ne "" && $pin ni $stopped_pins && $attempt < 3 \
+        && ![catch {free_pin_surroundings $pin 5.0} freed]} {
+      lappend stopped_pins $pin
+      puts "ECO $label: no access point for $pin (attempt $attempt); wires of $freed nets round it taken off, routing again"
+      continue
     }
-    set freed {}
-    foreach other [[$iterm getInst] getITerms] {
-      set net [$other getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-      lappend freed [$net getName]
+    if {$scope ne "changed_or_keep"} {
+      error $message
     }
-    puts "ECO $label: no access point for $pin (attempt $attempt); wires of [join $freed {, }] taken off, routing again"
-    file delete $drc_report
+    puts "ECO $label: the route of the changed nets stopped after $attempt attempts ($message); given up"
+    return 0
   }
   if {![file exists $drc_report]} {
     error "ECO $label: the detailed router wrote no violation report"
@@ -166,8 +165,56 @@ proc place_and_route {before label scope} {
   filler_placement $::env(FILL_CELLS)
   check_placement
   global_connect
+  return 1
 }
 
+
+# Every signal net loses its wires for the detailed router, after the trunk's arms get their guides.
+proc take_off_all_wires {label} {
+  guide_trunk_arms
+  set unwired 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr unwired
+    }
+  }
+  puts "ECO $label: wires of $unwired signal nets taken off for the detailed router"
+}
+
+# The wires of every signal net on a cell within a distance (um) of a pin's cell come off. Returns how
+# many nets lost wires.
+proc free_pin_surroundings {pin distance} {
+  set block [ord::get_db_block]
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    error "ECO: the router named pin $pin, which is not in the database"
+  }
+  set reach [expr {round($distance * [$block getDbUnitsPerMicron])}]
+  set box [[$iterm getInst] getBBox]
+  set x0 [expr {[$box xMin] - $reach}]
+  set y0 [expr {[$box yMin] - $reach}]
+  set x1 [expr {[$box xMax] + $reach}]
+  set y1 [expr {[$box yMax] + $reach}]
+  set freed 0
+  foreach inst [$block getInsts] {
+    set other [$inst getBBox]
+    if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] < $y0 || [$other yMin] > $y1} continue
+    if {[[$inst getMaster] isBlock]} continue
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr freed
+      }
+    }
+  }
+  return $freed
+}
 
 # TRUNK ARMS ON M6 AND M7
 # The global router keeps a clock net to the clock layers, M6 and M7, only when no pin on it is a
