@@ -153,5 +153,10 @@ A later reading of the plan against the requirements found five more cases, and 
    * - S13
      - A partition's Liberty view takes each input's hold time from the block's clock and data delays without the derate, which flat timing applies to the 187 ps of clock tree inside the block. A link from the top into ``u_part1`` read +21.0 ps at the top and -2.4 ps in flat timing at FF (run top-flat6).
      - medium
-     - The top's second ECO step repairs hold with 24 ps more hold uncertainty at the partitions' clock pins. Views that carry the derated checks would remove the need for it.
+     - The top's second ECO step repairs hold with 21 ps more hold uncertainty at the partitions' clock pins, the gap measured with views written without driving cells (run views-nodrive: 17.6 to 20.6 ps). Views that carry the derated checks would remove the need for it.
      - Flat timing at FF, group "hold into" each partition.
+   * - S14
+     - Each of the top ECO's two steps routes every signal net again, which lays new detours on nets that were clean: the second step's repair leaves 54 slew misses on its own route, and the threshold swaps 47 (run main-full1). A third step that routed only the nets it changed did not converge: 1,007 violations along the strip over the partitions' north edge after 64 iterations.
+     - medium
+     - Open. The third step was taken out again (run record "Top ECO, third step"). The misses need routing room along the north strip and in the centre.
+     - The electrical group of the top's sign-off.

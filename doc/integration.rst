@@ -51,7 +51,7 @@ SDC, ``func`` and ``shift``       the mode files in ``constraints/`` with every 
 clock report                      ``make clock-record`` of the same sign-off runs
 ================================  ==================================================================
 
-The partition's views are written from its routed database with the flow's merged-mode SDC, which gives the clock port no driving cell, because ``write_timing_model`` would count that cell into every arc. The SRAMs have typical timing views only, so every figure that rests on them carries a 10% derate and is an estimate.
+The partition's views are written from its routed database with the flow's merged-mode SDC, one corner to a session, and without any port's driving cell, because ``write_timing_model`` counts a port's driving cell into each of its arcs (with the input drivers in, the input hold arcs read 3.5 to 4.8 ps shorter, run views-nodrive). The SRAMs have typical timing views only, so every figure that rests on them carries a 10% derate and is an estimate.
 
 Clock entry and insertion
 -------------------------
@@ -70,6 +70,6 @@ top        0.0                    444.0 / 265.9 ps          489.4 / 305.7 ps
 
 Each partition's port budgets assume 270.7 ps at SS (169.9 ps at FF) from its ``clk`` pin to the mean register, its own clock record alone. In context the latency is 278.3 to 284.9 ps at SS and 176.9 to 180.3 ps at FF. Insertion is 489.4 ps at SS, within the 595 ps limit. Skew over both levels is 96.6 ps at SS, within the 100 ps limit, and 109.3 ps at FF, over it (see the README's open items); the earliest pins at FF are the top's staging SRAMs (234.2 ps). The partitions' clock pins are 15.2 ps apart at SS and 16.2 ps at FF, against the plan's 15 ps: the arms from the taps to ``u_part0``, ``u_part2`` and ``u_part3`` are routed on M4 (and M2) along the north edge, the arm to ``u_part1`` on M6 and M7. The full tables are in ``runs/excerpts/release-1.0-clock-record-ss.txt``, ``-ff.txt`` and ``release-1.0-handoff-clock-report.txt``.
 
-The partition's Liberty views give each input a hold time from the block's own clock and data delays without their derate, so on the worst link into a partition the top read 23.4 ps more slack than flat timing at FF (run top-flat6). The top's ECO repairs those links with 24 ps of extra hold uncertainty at the partitions' clock pins, and flat timing is the check for them. An integrator who times the top on these views must add the same margin or time it flat.
+The partition's Liberty views give each input a hold time from the block's own clock and data delays without their derate, so on the worst link into each partition the top reads 17.6 to 20.6 ps more slack than flat timing at FF (run views-nodrive; 23.4 ps with the earlier views that carried the input drivers, run top-flat6). The top's ECO repairs those links with 21 ps of extra hold uncertainty at the partitions' clock pins, and flat timing is the check for them. An integrator who times the top on these views must add the same margin or time it flat.
 
 What was run on the views: the top's flow and sign-off read the LEF and Liberty above, and flat timing reads both levels' netlists and sign-off SPEF. The hand-off folder as a whole was not read back into another tool.

@@ -44,7 +44,7 @@ define top-digest
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-hold top-eco-slew top-eco-swap top-final views
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-eco-hold top-eco-swap top-final views
 
 $(TOP_STAMPS)/synth.sha: dpa-flow-force
 	$(call top-digest,$(TOP_SYNTH_INPUTS),/dev/null)
@@ -71,10 +71,7 @@ $(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/route.sha dpa-flow-force
 $(TOP_STAMPS)/eco_hold.sha: $(TOP_STAMPS)/eco.sha dpa-flow-force
 	$(call top-digest,$(TOP_ECO_INPUTS),$< flow/top/eco_hold.tcl flow/top/eco_procs.tcl flow/top/long_links.tcl)
 
-$(TOP_STAMPS)/eco_slew.sha: $(TOP_STAMPS)/eco_hold.sha dpa-flow-force
-	$(call top-digest,$(TOP_ECO_INPUTS),$< flow/top/eco_hold.tcl flow/top/eco_procs.tcl flow/top/long_links.tcl)
-
-$(TOP_STAMPS)/eco_swap.sha: $(TOP_STAMPS)/eco_slew.sha dpa-flow-force
+$(TOP_STAMPS)/eco_swap.sha: $(TOP_STAMPS)/eco_hold.sha dpa-flow-force
 	$(call top-digest,$(TOP_ECO_INPUTS),$< flow/top/eco_swap.tcl flow/scripts/threshold_swaps.tcl)
 
 $(TOP_STAMPS)/final.sha: $(TOP_STAMPS)/eco_swap.sha dpa-flow-force
@@ -120,12 +117,10 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha $(TOP_STAMPS)/grt.done
 
 # ECO: the last slew, capacitance, clock slew and hold misses, repaired on the routed database with
 # extracted parasitics (flow/top/eco.tcl). It reads 5_3_fillcell.odb, which it never writes, routes the
-# whole top again and writes 5_4_eco.odb with its extraction. The second step (flow/top/eco_hold.tcl
-# with ECO_STEP=hold) repairs slew and hold once more on that extraction and routes the top again. The
-# third (the same script with ECO_STEP=slew) repairs the misses that this route leaves and routes only
-# the nets that it changes, and the last (flow/top/eco_swap.tcl) gives a faster driver to each pin
-# still over the slew limit. Its 5_6_eco_swap.odb becomes the route stage's 5_route.odb, which the
-# final stage reads.
+# whole top again and writes 5_4_eco.odb with its extraction. The second step (flow/top/eco_hold.tcl)
+# repairs slew and hold once more on that extraction and routes the top again, and the third
+# (flow/top/eco_swap.tcl) gives a faster driver to each pin still over the slew limit. Its
+# 5_6_eco_swap.odb becomes the route stage's 5_route.odb, which the final stage reads.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha $(TOP_STAMPS)/route.done
 	rm -f $(TOP_RESULTS)/5_4_eco.odb $(TOP_RESULTS)/5_4_eco.sdc $(TOP_RESULTS)/5_eco_after.spef
 	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
@@ -135,19 +130,12 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha $(TOP_STAMPS)/route.done
 
 $(TOP_STAMPS)/eco_hold.done: $(TOP_STAMPS)/eco_hold.sha $(TOP_STAMPS)/eco.done
 	rm -f $(TOP_RESULTS)/5_5_eco_hold.odb $(TOP_RESULTS)/5_5_eco_hold.sdc
-	ECO_STEP=hold $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold
+	$(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_hold
 	test -f $(TOP_RESULTS)/5_5_eco_hold.odb
 	test -f $(TOP_RESULTS)/5_eco_hold.spef
 	touch $@
 
-$(TOP_STAMPS)/eco_slew.done: $(TOP_STAMPS)/eco_slew.sha $(TOP_STAMPS)/eco_hold.done
-	rm -f $(TOP_RESULTS)/5_5_eco_slew.odb $(TOP_RESULTS)/5_5_eco_slew.sdc $(TOP_RESULTS)/5_eco_slew.spef
-	ECO_STEP=slew $(TOP_ORFS) NUM_CORES=$(TOP_ECO_CORES) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_eco_slew
-	test -f $(TOP_RESULTS)/5_5_eco_slew.odb
-	test -f $(TOP_RESULTS)/5_eco_slew.spef
-	touch $@
-
-$(TOP_STAMPS)/eco_swap.done: $(TOP_STAMPS)/eco_swap.sha $(TOP_STAMPS)/eco_slew.done
+$(TOP_STAMPS)/eco_swap.done: $(TOP_STAMPS)/eco_swap.sha $(TOP_STAMPS)/eco_hold.done
 	rm -f $(TOP_RESULTS)/5_6_eco_swap.odb $(TOP_RESULTS)/5_6_eco_swap.sdc
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_swap.tcl RUN_LOG_NAME_STEM=5_6_eco_swap
 	test -f $(TOP_RESULTS)/5_6_eco_swap.odb
@@ -168,7 +156,6 @@ top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
 top-eco: $(TOP_STAMPS)/eco.done
 top-eco-hold: $(TOP_STAMPS)/eco_hold.done
-top-eco-slew: $(TOP_STAMPS)/eco_slew.done
 top-eco-swap: $(TOP_STAMPS)/eco_swap.done
 top-final: $(TOP_STAMPS)/final.done
 

@@ -102,3 +102,6 @@ release-1.0-partition,1fc7f15,dpa_partition,signoff run --release on the release
 release-1.0-top,1fc7f15,dpa_top,signoff run --release on the release-1.0 build,53.2,0,5.8,227,0,5730,,SIGNOFF FAIL: 28 groups pass; electrical fails (35 pins over 320 ps at SS; worst 516 ps at wire9506/A); 217.8 mW
 top-balance4,1fc7f15 with the revised clock balance step (separate work area; 8 threads; niced),dpa_top,first ECO step with clock gate balance,40.8,,-20.6,,0,,,27 gates moved and 27 delay buffers; tail root buffer beside its gate; top registers 401.1 to 480.6 ps at SS on the step's extraction (402.5 to 527.0 without the step); 55 slew pins after the step; kept
 top-post1,1fc7f15 with the clock balance step and the trunk arm guides (copy of the release-1.0 build),both,make signoff from the top's first ECO step (166.0 min beside a CI run),45.5,0,4.7,227,0,5822,,partition SIGNOFF PASS; top SIGNOFF OPEN (electrical: 51 slew pins at SS worst 566 ps; 35 in release-1.0); arms on M6; clock pins within 2.5 ps; skew 98.7 ps SS and 77.0 ps FF (pass); insertion 474.2 ps SS; flat timing passes (hold +4.7 ps FF); own checks pass
+main-full1-partition,0de0f91,dpa_partition,make signoff from an empty build folder (clean clone; partition and views in 68 min),129.4,0,9.2,0,0,6875,,SIGNOFF PASS (27 checks); 43.4 mW; views written without driving cells
+main-full1-eco-slew,bdf2f82,dpa_top,third ECO step: slew and hold repaired on the second step's extraction and only the changed nets routed (stopped),49.6,0,-1.2,,1007,,,139 buffers in 103 nets and 5 hold buffers; the router stopped on DRT-1231 at u_assign.g_entry[59].entry_code[3]/SE and the retry freed 954 nets within 5 um and got past it; the route then ended with 1007 violations after 64 iterations (752 shorts along the north strip and in the centre); stage failed and the step was taken out
+main-full1,bdf2f82 (started at 0de0f91; third ECO step passed through by hand),dpa_top,make signoff from an empty build folder with the recipe's tail replayed by hand (top sign-off beside the partition's; power/ir/levels rerun with --only),44.1,0,0.8,201,0,5832,,SIGNOFF FAIL: hold -1.2 ps SS at u_part2/up_data[114] to g_receive[2].receive_word[114] (+1.3 TT; +0.8 FF); electrical open: 47 slew pins at SS (36 TT; 34 FF) worst 645 ps at wire10079/A; 218.0 mW; IR passes; flat timing setup +86.5 ps SS but hold -7.3 ps SS and -2.8 ps FF on that link; clock record: insertion 494.2 ps SS; skew 117.0 ps SS fails and 80.8 ps FF passes; top registers 423.5 to 494.2 ps SS; own checks pass

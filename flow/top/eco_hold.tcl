@@ -6,23 +6,8 @@
 # step's database and extraction. Asked to route only the changed nets around the wires of the rest,
 # the detailed router stopped on a scan-enable pin without an access point (DRT-1231, trials
 # top-ecohold1 and top-ecohold2), so every signal net is routed again here too.
-#
-# The same script makes the fourth step, which repairs the slew misses that the second step's route
-# leaves (51 pins at SS in run top-post1, the worst 20 of them inputs of link repeaters whose routed
-# wire detoured). A route of every signal net lays new detours on nets that were clean before, so that step
-# routes only the nets that its repair changes and keeps the wires of all others, whose extracted slew
-# it has read. ECO_STEP names the step.
-array set step_files {
-  hold {5_4_eco 5_eco_after 5_5_eco_hold 5_eco_hold all}
-  slew {5_5_eco_hold 5_eco_hold 5_5_eco_slew 5_eco_slew changed_or_keep}
-}
-if {![info exists ::env(ECO_STEP)] || ![info exists step_files($::env(ECO_STEP))]} {
-  error "ECO: ECO_STEP must name a step, hold or slew"
-}
-set step $::env(ECO_STEP)
-lassign $step_files($step) input_stem input_spef output_stem output_spef scope
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $input_stem.odb $input_stem.sdc
+load_design 5_4_eco.odb 5_4_eco.sdc
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
 set script_dir [file dirname [file normalize [info script]]]
@@ -38,28 +23,11 @@ global_route -start_incremental
 set_wire_rc -signal -resistance 6.46302E-02 -capacitance 3.46646E-01
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/$input_spef.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_after.spef
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 puts "ECO repair before: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
-
-# The third step passes its input through unchanged when it finds no slew, capacitance or hold miss,
-# and when the route of the changed nets cannot finish (flow/top/eco_procs.tcl), which the log says.
-set ::keep_files [list $input_stem.odb $output_stem.odb $input_stem.sdc $output_stem.sdc \
-  $input_spef.spef $output_spef.spef]
-proc keep_input {reason} {
-  puts "ECO slew: $reason; the second step's database is kept"
-  foreach {from to} $::keep_files {
-    file copy -force $::env(RESULTS_DIR)/$from $::env(RESULTS_DIR)/$to
-  }
-  puts "ECO done"
-  exit
-}
-if {$step eq "slew" && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0 \
-    && [worst_slack -min] >= 0} {
-  keep_input "no slew, capacitance or hold miss"
-}
 
 # REPAIR
 # Links whose routed wire detoured past what the first step planned get further repeaters, estimated
@@ -79,14 +47,12 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 set_clock_uncertainty -hold 29.0 [get_pins u_part*/clk]
 repair_timing_helper -hold
 unset_clock_uncertainty -hold [get_pins u_part*/clk]
-if {![place_and_route $before eco_$step $scope]} {
-  keep_input "the route of the changed nets did not finish"
-}
-write_result $output_stem
+place_and_route $before eco_hold all
+write_result 5_5_eco_hold
 
-extract $output_spef
+extract 5_eco_hold
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
-puts "ECO $step: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
+puts "ECO hold: [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count] capacitance violations"
 puts "ECO done"

@@ -56,8 +56,11 @@ proc cells_before {} {
 # top-eco3). Every signal net on a cell that is new, resized or moved loses its wires, the global
 # router routes those nets again. With scope "all", every signal net then loses its wires for the
 # detailed router; with "changed", the detailed router routes only the nets without wires. With
-# "changed_or_keep" it does so too, but a route that cannot finish is given up, and the procedure
-# returns 0, so that the caller keeps the database it read; otherwise it returns 1.
+# "changed_or_keep" it does so too, but a route that cannot finish or ends with violations is given
+# up, and the procedure returns 0, so that the caller keeps the database it read; otherwise it returns
+# 1. No step uses "changed_or_keep" now: on the top's second step's database the route of 231 changed
+# nets ended with 1,007 violations along the north strip after 64 iterations (run main-full1, record
+# "Top ECO, third step").
 proc place_and_route {before label scope} {
   set block [ord::get_db_block]
   set locked {}
@@ -155,6 +158,10 @@ proc place_and_route {before label scope} {
   set file [open $drc_report]
   set violations [regexp -all -line {^\s*violation type:} [read $file]]
   close $file
+  if {$violations > 0 && $scope eq "changed_or_keep"} {
+    puts "ECO $label: the route of the changed nets ended with $violations violations (see $drc_report); given up"
+    return 0
+  }
   if {$violations > 0} {
     error "ECO $label: $violations routing violations remain (see $drc_report)"
   }

@@ -1,13 +1,13 @@
-# TOP ECO, LAST STEP: THRESHOLD SWAPS FOR SLEW
+# TOP ECO, THIRD STEP: THRESHOLD SWAPS FOR SLEW
 # The links in the centre and over the partitions still detour after the second step's route (net8809:
 # 277 um of wire, five layers, for pins 54 um apart, run top-signoff8), so a repeater planned for the
 # straight wire drives far more. Each pin still over the slew limit gets a faster driver here, which
 # keeps the wires as routed. A pin whose driver has no faster flavour is listed and left to sign-off.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_5_eco_slew.odb 5_5_eco_slew.sdc
+load_design 5_5_eco_hold.odb 5_5_eco_hold.sdc
 set_propagated_clock [all_clocks]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_slew.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_hold.spef
 }
 source [file join [file dirname [file normalize [info script]]] .. scripts threshold_swaps.tcl]
 
@@ -28,5 +28,5 @@ dict for {name figures} $misses {
   puts "ECO: $name stays at [lindex $figures 1] ps (limit [lindex $figures 0] ps)"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_6_eco_swap.odb
-file copy -force $::env(RESULTS_DIR)/5_5_eco_slew.sdc $::env(RESULTS_DIR)/5_6_eco_swap.sdc
+file copy -force $::env(RESULTS_DIR)/5_5_eco_hold.sdc $::env(RESULTS_DIR)/5_6_eco_swap.sdc
 puts "ECO done"

@@ -2,7 +2,7 @@
 
 Ampthill-DPA is the raw-data parse and decode engine of an analytics accelerator, in ASAP7 at 850 MHz (1176 ps at SS, 0.63 V, 100 C). Host data arrives as 512-bit beats, is staged in two input SRAMs and dealt in 128-bit segments to four copies of one hardened partition. Each partition runs six lanes, and each lane interleaves two streams (CSV, JSON or compressed blocks) through a two-cycle transition loop on its own 256x64 table SRAM, retiring one state transition per cycle. Field chunks come back packed in 128-bit words and leave through two output SRAMs as 512-bit beats. At 8-bit symbols the engine takes 24 bytes per cycle (20.4 GB/s).
 
-**Release 1.0 is not signed off.** `dpa_partition` gives SIGNOFF PASS, and `dpa_top` gives SIGNOFF FAIL at release (SIGNOFF OPEN in `make signoff`) on one group, electrical: 35 data pins over the 320 ps slew limit at SS. The project's clock record misses skew at FF (109.3 ps against 100 ps). Every other check passes. The open items are listed below and in `signoff/pending`.
+**Neither release 1.0 nor main is signed off.** In release 1.0, `dpa_partition` gives SIGNOFF PASS, and `dpa_top` gives SIGNOFF FAIL at release (SIGNOFF OPEN in `make signoff`) on one group, electrical: 35 data pins over the 320 ps slew limit at SS. The project's clock record misses skew at FF (109.3 ps against 100 ps). Every other check passes. Main's last build (run main-full1, section "Main after release 1.0") misses the top's hold by 1.2 ps at one link and skew at SS (117.0 ps), and has 47 slew pins over. The open items are listed below and in `signoff/pending`.
 
 ![Top level after routing](doc/images/dpa_top.png)
 
@@ -54,19 +54,47 @@ The release notes are in `doc/release.rst`. Short excerpts of the release run's 
 
 ## Main after release 1.0
 
-Main carries two flow changes after `v1.0`, built in run top-post1: `make signoff` on a copy of the release build, so that the top ran again from its first ECO step with the partition as released (not from an empty build folder). Records: `runs/top-clock-trunk.rst` and `runs/top-clock-balance.rst`; excerpts `runs/excerpts/top-post1-*`.
+Main's figures come from run main-full1 (records `runs/top-eco-slew.rst` and `runs/runs.csv`): `make signoff` as one command in a clean clone with an empty build folder at the Makefile's pinned thread counts, started at commit 0de0f91 and moved to commit bdf2f82 before the first top stage (bdf2f82 changes only top ECO files). The partition and its views took 68 minutes, and the top reached its third ECO step after 5 hours. That step, which routed only the nets it changed, did not converge (1,007 routing violations after 64 iterations) and stopped the run. Its input was copied as its output by hand, so the database is the one that main's flow gives without that step. The rest of the recipe was then replayed by hand. The top's sign-off ran beside the partition's, so its power, IR and levels groups, which read the partition's report, were run again with `--only` once that report existed. Main's flow is the run's flow without the third step, which was taken out again.
 
-- The trunk's arms to the partitions' clock pins are now routed on M6 (the global router had routed them as signals, on M4 and M2, because the partition's clock pin is a register clock pin in its view); the ECO gives each arm guides on M6 and M7 before it routes the top again. The four clock pins are within 2.5 ps of each other (16.2 ps at FF in release-1.0).
-- The top's first ECO step balances its clock gate groups on the route stage's extraction. The top's registers span 51.2 ps at SS (77.0 ps in release-1.0).
-- Skew over both levels passes at both corners: 98.7 ps at SS and 77.0 ps at FF (insertion 474.2 ps at SS). Flat timing passes in both modes (hold +4.7 ps at FF), the project's own checks pass, and `make signoff` ended with every level and own check passed.
-- `dpa_top` stays SIGNOFF OPEN on electrical, and **slew is worse**: 51 pins over the limit at SS, worst 566 ps (35 pins, worst 516 ps, in release-1.0); the cause is not yet read. Setup +45.5 ps (SS), hold +4.7 ps (FF).
+Changes since `v1.0`:
+
+- The trunk's arms to the partitions' clock pins are routed on M6; before, the global router had routed them as signals on M4 and M2. The records are `runs/top-clock-trunk.rst` (run top-post1) and, for the top's clock gate groups balanced on the route stage's extraction, `runs/top-clock-balance.rst`.
+- The partition's views are written without any port's driving cell. `write_timing_model` counts a port's driving cell into every arc of that port. The top's ECO adds 21 ps of hold uncertainty at the partitions' clock pins (24 before), from the measured gap to flat timing.
+- The DRT-1231 retry reads the stopped pin from the router's output. The earlier retry read the Tcl error, which holds only the message number. Main-full1 showed that the new retry gets past that pin.
+
+Figures of main-full1:
+
+- `dpa_partition`: **SIGNOFF PASS** (27 checks). Setup +129.4 ps at SS, hold +9.2 ps at FF, 43.4 mW. These are the same figures as release-1.0.
+- `dpa_top`: **SIGNOFF FAIL**, on two things:
+  - Hold misses by 1.2 ps at SS, at one endpoint, `u_part2/up_data[114]` to `u_merge.g_receive[2].receive_word[114]`. It passes at TT (+1.3 ps) and at FF (+0.8 ps).
+  - 47 pins are over the slew limit at SS (36 at TT, 34 at FF), worst 645 ps at `wire10079/A`. This is the open slew row.
+  - Every other group passes. Setup +44.1 ps at SS, 218.0 mW; the IR group passes. The global route leaves 201 overflowing edges, and DRC passes.
+- Flat timing passes setup in both modes, with +86.5 ps at SS in the functional mode. It **misses hold** on the same link out of `u_part2`: -7.3 ps at SS and -2.8 ps at FF.
+- Cause of the hold miss: the first ECO step put a clock slew buffer in front of the `g_receive[2]` clock gate, whose clock pin had read 59.8 ps, and so moved that gate's 128 receive registers later. The second step's hold repair left this link at -1.2 ps.
+- Clock record (`make clock-record`):
+  - Insertion passes: 494.2 ps at SS, 313.9 ps at FF.
+  - Skew passes at FF (80.8 ps) and **misses at SS: 117.0 ps** against 100 ps.
+  - The partitions' registers span 386.0 to 438.3 ps at SS, and their clock pins lie within 2.3 ps of each other.
+  - The top's registers span 423.5 to 494.2 ps at SS (mean 453.1 ps, about 45 ps behind the partitions' mean of 407 ps). The latest are `g_receive[2]`'s registers, behind the ECO's clock slew buffer.
+  - The route stage's delay chain at the clock port did not bring the top back to the partitions' mean, as top-post1's record had expected of a build from the start.
+  - Excerpts: `runs/excerpts/main-full1-*`.
+- Own checks: the scan shift, scan-input proofs, four-state reset check, targets and clock gate spread pass.
 
 ## Open items
 
-- Slew at the top: 51 data pins over 320 ps at SS in main (run top-post1; 35 in release 1.0). They end links that the router took far from the straight line, in the centre and along the partitions' north edge, and they need more routing room there (row in `signoff/pending`). Why the trunk arms and the balance step added pins is not yet read.
-- Skew at SS has 1.3 ps of margin in main: the top's registers stand about 45 ps behind the partitions' mean register at SS, because the route stage set the delay chain at the clock port against the slower arms; a build from the start lets that step see the arms' new delay. Main has not yet been built from an empty build folder.
-- The top's link registers hang on the local tree in the centre, not on their pair's trunk branch as planned; the choice is not yet written in the specification.
-- The partition's Liberty views carry the input ports' driving cells, which make their input hold checks a few picoseconds easier than flat timing; the top's ECO covers the difference with extra hold uncertainty at the partitions' clock pins, and flat timing is the check.
+- Slew at the top: main-full1 has 47 data pins over 320 ps at SS (51 in top-post1, 35 in release 1.0). They are the ends of links that the router took far from the straight line, in the centre and along the partitions' north edge.
+  - Each of the top ECO's two steps routes every signal net again. The repair spaces repeaters for the routed wire, but each such route lays new detours on other nets.
+  - A third step that routed only its changed nets did not converge in that strip (run record "Top ECO, third step").
+  - The misses need routing room along the north strip and in the centre. This is the row in `signoff/pending`.
+- Hold on one link out of `u_part2` in main-full1: -1.2 ps at the top's sign-off (SS) and -7.3 ps in flat timing.
+  - The clock slew buffer that the first ECO step puts on the `g_receive[2]` clock gate moves that gate's registers later.
+  - The hold repair after it does not see the flat gap on links out of a partition. Its extra uncertainty is applied only at the partitions' clock pins, so it covers links into a partition, not out of one.
+  - This is a row in `signoff/pending`.
+- The top's link registers hang on the local tree in the centre, not on their pair's trunk branch as planned.
+  - The specification now records this choice (section "Clocking"), on the evidence of run top-post1: every link's hold passed in flat timing.
+  - Main-full1 misses one link by 7.3 ps (above), so the choice stays in `signoff/pending` until a build meets link hold with it.
+- Skew at SS: 117.0 ps in main-full1 against 100 ps. The top's registers stand about 45 ps behind the partitions' at SS, and the clock slew buffer on `g_receive[2]` adds to this.
+- Main-full1 ran with manual steps (above). No single `make signoff` from an empty build folder has yet completed at main.
 
 The project's own open items and the sign-off checks that still fail are listed in `signoff/pending`.
 
