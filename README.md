@@ -93,7 +93,7 @@ Figures of main-full1:
 - The top's link registers hang on the local tree in the centre, not on their pair's trunk branch as planned.
   - The specification now records this choice (section "Clocking"), on the evidence of run top-post1: every link's hold passed in flat timing.
   - Main-full1 misses one link by 7.3 ps (above), so the choice stays in `signoff/pending` until a build meets link hold with it.
-- Skew at SS: 117.0 ps in main-full1 against 100 ps. The top's registers stand about 45 ps behind the partitions' at SS, and the clock slew buffer on `g_receive[2]` adds to this.
+- Skew at SS: 117.0 ps in main-full1 against 100 ps. The top's registers stand about 45 ps behind the partitions' at SS, and the clock slew buffer on `g_receive[2]` adds to this (row in `signoff/pending`).
 - Main-full1 ran with manual steps (above). No single `make signoff` from an empty build folder has yet completed at main.
 
 The project's own open items and the sign-off checks that still fail are listed in `signoff/pending`.
