@@ -45,8 +45,35 @@ unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
 # hold is repaired the partitions' clock pins carry 21 ps of hold uncertainty on top of the
 # constraints' 8 ps. It is taken off again before the constraints are written.
 set_clock_uncertainty -hold 29.0 [get_pins u_part*/clk]
+
+# HOLD OUT OF THE PARTITIONS
+# A view's clock-to-output arcs read hold better than flat timing too, by less: on the one link that
+# missed in run main-full1, u_part2/up_data[114] into u_merge.g_receive[2], the top's sign-off read
+# -1.2 ps at SS and +0.8 ps at FF where flat timing read -7.3 and -2.8 ps, a gap of 6.1 and 3.6 ps.
+# The clock pins of the top's registers and SRAMs that a partition output reaches therefore carry 8 ps
+# of hold uncertainty on top of the constraints' 8 ps while hold is repaired, and it is taken off with
+# the other.
+set receivers {}
+set outputs [get_pins -of_objects [get_cells u_part*] -filter "direction == output"]
+foreach path [find_timing_paths -from $outputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+  set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+  if {$cell eq "" || [string match u_part* [get_full_name $cell]]} continue
+  foreach name {CLK clk} {
+    set clock_pin [get_pins -quiet [get_full_name $cell]/$name]
+    if {$clock_pin ne ""} {
+      dict set receivers [get_full_name $clock_pin] $clock_pin
+    }
+  }
+}
+if {[dict size $receivers] == 0} {
+  error "ECO hold: no top register is reached from a partition output"
+}
+set receiver_pins [dict values $receivers]
+puts "ECO hold: [dict size $receivers] clock pins of the top reached from partition outputs carry 16.0 ps of hold uncertainty"
+set_clock_uncertainty -hold 16.0 $receiver_pins
 repair_timing_helper -hold
 unset_clock_uncertainty -hold [get_pins u_part*/clk]
+unset_clock_uncertainty -hold $receiver_pins
 place_and_route $before eco_hold all
 write_result 5_5_eco_hold
 

@@ -186,18 +186,50 @@ foreach pin $::sram_clock_pins {
     $input connect [[$feed findITerm A] getNet]
     estimate_parasitics -placement
   }
+  # Routing slows the register tree more than the SRAM's own short branch: in run main-full1 the four
+  # SRAMs stood 26.2 to 33.4 ps ahead of the mean register after the tree and 41.2 to 50.6 ps ahead
+  # on the final database at SS, 15.8 ps more on average, and at FF they were the design's earliest
+  # clock pins, which set the clock record's skew there. So a delay buffer goes in front of the SRAM's
+  # own buffer wherever it brings the lead nearer 14 ps, the 30 ps aimed at less the growth, and is
+  # taken out again where it does not.
+  set aim [expr {$sram_lead - 16.0}]
+  set delays 0
+  while {$delays < 2} {
+    set lead [expr {[register_mean] - [rise_arrival $sram_pin]}]
+    set feed_net [$input getNet]
+    set output [add_clock_buffer clkbuf_sram_delay_${index}_$delays clk_sram_delay_${index}_$delays \
+      BUFx4_ASAP7_75t_L $pin_x $pin_y $feed_net]
+    $input disconnect
+    $input connect $output
+    estimate_parasitics -placement
+    set after [expr {[register_mean] - [rise_arrival $sram_pin]}]
+    if {abs($after - $aim) < abs($lead - $aim)} {
+      puts [format "SRAM %s: delay buffer %d, lead %.1f ps to %.1f ps" [[$pin getInst] getName] $delays $lead $after]
+      incr delays
+      continue
+    }
+    set buffer [$block findInst clkbuf_sram_delay_${index}_$delays]
+    $input disconnect
+    $input connect $feed_net
+    [$buffer findITerm A] disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output
+    estimate_parasitics -placement
+    break
+  }
   puts [format "SRAM %s behind %s: %.1f ps, registers %.1f ps" [[$pin getInst] getName] \
     [[$input getNet] getName] [rise_arrival $sram_pin] [register_mean]]
   incr index
 }
 
 # REGISTER TREE DELAY
-# The partitions' registers sit about 280 ps behind their clock pins in the routed partition, while the
+# The partitions' registers sit about 254 ps behind their clock pins as the top reads them (see
+# flow/top/route_repair.tcl, which sets the chain again on the global routes), while the
 # trunk is short, so the register tree starts behind a chain of buffers at the port. Buffers are added
 # one at a time while the mean register arrival stays more than half a buffer short of the mean
 # partition register arrival. Both sides are measured again after each buffer, because the port's load
 # changes the trunk's delay too.
-set partition_insertion 280.0
+set partition_insertion 254.0
 set partition_pins [lmap entry $ordered {string cat [[[lindex $entry 1] getInst] getName] /clk}]
 
 proc pin_mean {pins} {

@@ -17,13 +17,17 @@ foreach name $::trunk_nets {
 # the partitions' registers ran 65 ps ahead of the top's at SS (runs top-route1 and top-flat1), which
 # is where the up-links missed hold. Here the trunk has its routes and its rule, so the delay chain at
 # the clock port is shortened, or lengthened, by the number of buffers that brings the mean top
-# register nearest the mean partition register. As after the tree, a partition's
-# registers are taken to sit 280 ps behind its clock pin (its in-context latency in run top-flat1 was
-# 276.6 to 285.1 ps).
+# register nearest the mean partition register. A partition's registers are taken to sit 254 ps
+# behind its clock pin as the top reads that pin at SS: on the final database of run main-full1 the
+# four clock pins read 152.4 to 154.7 ps (mean 153.5 ps) and the partitions' registers a mean of
+# 407.4 ps in flat timing. The 280 ps used before (in-context latency in run top-flat1, read from
+# the trunk's cells rather than the pin) made this step remove one buffer too few in run main-full1:
+# it removed two (gap -66.6 ps, 30.5 ps a buffer), and the top's registers ended 45.7 ps behind the
+# partitions' at SS, which with the top's latest registers set the clock record's skew at 117.0 ps.
 source /opt/signoff/sdc.tcl
 set units [$block getDbUnitsPerMicron]
 set clock_net [$block findNet clk]
-set partition_insertion 280.0
+set partition_insertion 254.0
 set partition_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "dpa_partition"} {
