@@ -114,8 +114,13 @@ if {[llength $balance] > 0} {
 }
 
 # CLOCK SLEW
-# A leaf net whose far sinks see a slow edge gets a buffer beside them, which drives those sinks alone.
-# The buffer's delay moves them later by a few ps; hold repair below follows it.
+# A clock net whose far sinks see a slow edge gets a copy of its driver beside them, fed from the
+# driver's own input, which drives those sinks alone, so that they keep about the arrival that they
+# had. A buffer in front of the sinks, as before, moved them later by its whole delay: in run
+# main-full1 the one in front of u_merge.g_receive[2]'s clock gate (59.8 ps at its clock pin against
+# 55 ps) made its 128 registers the design's latest clock pins at SS (494.2 ps, 41 ps after the top's
+# mean), which set the clock record's skew and the one hold miss of the top. A net whose driver is
+# not a buffer, such as a clock gate's output, still gets a buffer.
 set units [$block getDbUnitsPerMicron]
 set index 0
 set misses [clock_slew_misses]
@@ -133,13 +138,41 @@ foreach net_name [dict keys $misses] {
   }
   set count [llength $pins]
   set location [list [expr {$xs / $count}] [expr {$ys / $count}]]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pins \
-    -location $location -buffer_name clock_slew_buf_$index -net_name clock_slew_net_$index
-  # The new net is the one that now reaches the first load.
-  set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
-  $net setSigType CLOCK
-  puts "ECO: clock slew buffer $index at $location for $count pins of $net_name, new net [$net getName]"
+  set db_net [sta::sta_to_db_net [get_nets $net_name]]
+  set driver [balance_driver $db_net]
+  set feed "NULL"
+  if {$driver ne "NULL" && [string match BUF* [[$driver getMaster] getName]]} {
+    set feed [[$driver findITerm A] getNet]
+  }
+  if {$feed ne "NULL"} {
+    set copy [odb::dbInst_create $block [$driver getMaster] clock_slew_buf_$index]
+    set net [odb::dbNet_create $block clock_slew_net_$index]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect $feed
+    [$copy findITerm Y] connect $net
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    $copy setLocation [expr {round([lindex $location 0] * $units)}] [expr {round([lindex $location 1] * $units)}]
+    $copy setPlacementStatus PLACED
+    puts "ECO: clock slew: copy $index of [$driver getName] ([[$driver getMaster] getName]) at $location for $count pins of $net_name, fed from [$feed getName], new net [$net getName]"
+  } else {
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net [get_nets $net_name] -load_pins $pins \
+      -location $location -buffer_name clock_slew_buf_$index -net_name clock_slew_net_$index
+    # The new net is the one that now reaches the first load.
+    set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+    $net setSigType CLOCK
+    puts "ECO: clock slew buffer $index at $location for $count pins of $net_name, new net [$net getName]"
+  }
   incr index
+}
+if {$index > 0} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
+  }
 }
 
 # REPAIR
