@@ -106,7 +106,8 @@ global_route -start_incremental
 foreach name [balance_apply $balance] {
   dict unset before $name
 }
-if {[llength $balance] > 0} {
+set sram_buffers [balance_srams]
+if {[llength $balance] > 0 || $sram_buffers > 0} {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
