@@ -46,7 +46,7 @@ top-eco2,working tree before e06139b,dpa_top,eco in the chain (failed),-218.5,-9
 top-eco-trial,working tree before e06139b,dpa_top,eco repair only (stopped),31.1,0,10.0,,,,,dont-use list and placement estimate for changed nets: 477 repair and 57 hold buffers; 10 pins over the slew limit with the extraction on unchanged nets
 top-eco3,working tree before e06139b,dpa_top,eco (stopped at detailed placement),,,,,,,,11 new link repeaters over the partitions found no row within the default displacement (DPL-0034 and DPL-0036)
 top-eco4,e06139b,dpa_top,eco and final,34.0,0,5.3,,0,5382.9,,flow report (two corners in one session); 3 clock slew buffers; 477 repair and 57 hold buffers; whole-top detailed route 16405 to 0 violations in 7 passes (78 min at 6 threads beside other runs); 51 slew and 0 capacitance violations after; 7 clock pins at 59.0 to 59.6 ps at SS
-top-signoff5,this commit's configuration (flow e06139b),dpa_top,signoff (whole),41.3,,5.3,,0,5382.9,,--record; SIGNOFF FAIL with 26 groups passing: clocks fails only on the pending row for clock slew which no longer fails (row removed); open gatesim (0 of 24) and electrical (51 slew pins at SS, worst 826 ps); 217.1 mW; drc 40 min
+top-signoff5,this commit's configuration (flow e06139b),dpa_top,signoff (whole),41.3,,5.3,,0,5382.9,,"--record; SIGNOFF FAIL with 26 groups passing: clocks fails only on the pending row for clock slew which no longer fails (row removed); open gatesim (0 of 24) and electrical (51 slew pins at SS, worst 826 ps); 217.1 mW; drc 40 min"
 top-flat3,e06139b,dpa_top,flat timing and clock record (sign-off parasitics),42.3,0,0.8,,,,,func and shift pass at SS and FF (FF hold +0.8 ps; was -2.4); insertion 505.1 ps SS 354.5 ps FF; skew 134.3 ps SS 126.7 ps FF; in-context latency 274.0-279.0 ps
 partition-rb1,cd2ce22 with the RTL change (separate work area; not landed),dpa_partition,signoff (whole),146.9,,3.1,,0,6896,,partition rebuilt with the RTL change for the top's gate-level simulation: 26 checks pass; ir FAIL 0.555% VDD and 0.547% VSS (limit 0.5%) at a buffer of the register clock tree; partition-final3 has 0.467%; not used
 top-clocks5,this commit's configuration (flow e06139b),dpa_top,signoff --only clocks electrical,,,,,,,,clock slew row removed from pending: clocks PASS 10 of 10; electrical open with 51 slew pins at SS as listed
