@@ -156,7 +156,17 @@ A later reading of the plan against the requirements found five more cases, and 
      - The top's second ECO step repairs hold with 21 ps more hold uncertainty at the partitions' clock pins, the gap measured with views written without driving cells (run views-nodrive: 17.6 to 20.6 ps). Views that carry the derated checks would remove the need for it.
      - Flat timing at FF, group "hold into" each partition.
    * - S14
-     - Each of the top ECO's two steps routes every signal net again, which lays new detours on nets that were clean: the second step's repair leaves 54 slew misses on its own route, and the threshold swaps 47 (run main-full1). A third step that routed only the nets it changed did not converge: 1,007 violations along the strip over the partitions' north edge after 64 iterations.
+     - Each of the top ECO's two steps routes every signal net again, which lays new detours on nets that were clean: the second step's repair leaves 54 slew misses on its own route, and the threshold swaps 47 (run main-full1; 57 slew and 8 capacitance misses, all in the centre, in run main-full2). A third step that routed only the nets it changed did not converge: 1,007 violations along the strip over the partitions' north edge after 64 iterations.
      - medium
      - Open. The third step was taken out again (run record "Top ECO, third step"). The misses need routing room along the north strip and in the centre.
      - The electrical group of the top's sign-off.
+   * - S15
+     - The top's clock meets the skew budget at one corner or the other but not both: its registers hang behind cells (the port's delay chain and the tree) and the partitions' behind the trunk's wire, so the top's registers came 45.7 ps behind the partitions' at SS and 8 ps ahead at FF (run main-full1). The chain was set against a partition latency of 280 ps where the top reads 254 ps, the staging SRAMs' 30 ps lead grew to 41 to 51 ps in routing and made them the earliest pins at FF, and a clock slew buffer made one gate's registers the latest at SS: skew 117.0 ps at SS.
+     - high
+     - The chain is set against 254 ps; each staging SRAM gets a delay buffer at the tree step, and more at the first ECO step if still the earliest at FF; a clock pin over the ECO's clock slew target is driven by a copy of its net's driver instead of a buffer. Run main-full2: 68.2 ps at SS and 90.1 ps at FF.
+     - The clock record of every instance in context, at SS and FF (``make clock-record``).
+   * - S16
+     - A partition view's clock-to-output arcs read hold better than flat timing, by 6.1 ps at SS and 3.6 ps at FF on the link out of ``u_part2`` that missed by 1.2 ps at the top and 7.3 ps in flat timing (run main-full1); the top's hold repair allowed for the gap only at the partitions' clock pins, on links into a partition.
+     - medium
+     - The second ECO step's hold repair puts 8 ps more hold uncertainty on the 624 top clock pins that partition outputs reach. Run main-full2: every link passes flat hold, the closest by 18.8 ps at SS and 19.1 ps at FF.
+     - Flat timing at SS and FF, groups "hold out of" each partition, and the slack group of the top's sign-off.

@@ -344,7 +344,7 @@ The plan's 680 um strip assumed partitions of about 132 um and a centre of 110 u
 Clocking
 --------
 
-The clock enters at the middle of the north edge. The top builds its own trunk, one branch west to a tap midway between the clock pins of ``u_part0`` and ``u_part1`` and one east to the matching tap of ``u_part2`` and ``u_part3``, with equal-length arms from each tap, each arm driven by a buffer of its own at the tap. The trunk is routed on M6 and M7 at double spacing and three times the minimum width: the plan's double width is an even multiple of the minimum width, which the deck forbids on these layers. The top's own registers, clock gates and staging SRAMs stay in the centre and hang on a local tree from the entry, behind a delay chain at the port that matches them to the partition registers; the chain is set after the tree and again after global routing, against the routed trunk. The plan hangs the top's link registers of ``u_part0`` and ``u_part1`` on the west branch and those of ``u_part2`` and ``u_part3`` on the east branch, so that each link shares the trunk up to its branch and OCV acts only on the rest. This design hangs them on the local tree in the centre instead, with the top's other registers, and that is the specification's choice: the link registers stand beside the merge and distributor logic that they feed, a branch tap for them would need a second tree in each half of the centre, and the link paths meet their hold and skew budgets without it. Each link then shares the clock path only up to the port's branch buffers, and the derates act on the rest of both sides. The evidence is flat timing of both levels together, which times every link with the partitions' own netlists and parasitics: in run top-post1 every path into and out of each partition passes hold at FF, the closest by 21.7 ps (out of ``u_part2``) and 29.3 ps (into ``u_part1``), with skew over both levels 98.7 ps at SS and 77.0 ps at FF. Run main-full1 misses hold on one link out of ``u_part2`` by 7.3 ps at SS in flat timing, behind a clock slew buffer that the top's ECO put on that receiver's clock gate, so the choice stays open until a build meets link hold with it again.
+The clock enters at the middle of the north edge. The top builds its own trunk, one branch west to a tap midway between the clock pins of ``u_part0`` and ``u_part1`` and one east to the matching tap of ``u_part2`` and ``u_part3``, with equal-length arms from each tap, each arm driven by a buffer of its own at the tap. The trunk is routed on M6 and M7 at double spacing and three times the minimum width: the plan's double width is an even multiple of the minimum width, which the deck forbids on these layers. The top's own registers, clock gates and staging SRAMs stay in the centre and hang on a local tree from the entry, behind a delay chain at the port that matches them to the partition registers; the chain is set after the tree and again after global routing, against the routed trunk. The plan hangs the top's link registers of ``u_part0`` and ``u_part1`` on the west branch and those of ``u_part2`` and ``u_part3`` on the east branch, so that each link shares the trunk up to its branch and OCV acts only on the rest. This design hangs them on the local tree in the centre instead, with the top's other registers, and that is the specification's choice: the link registers stand beside the merge and distributor logic that they feed, a branch tap for them would need a second tree in each half of the centre, and the link paths meet their hold and skew budgets without it. Each link then shares the clock path only up to the port's branch buffers, and the derates act on the rest of both sides. The evidence is flat timing of both levels together, which times every link with the partitions' own netlists and parasitics: in run top-post1 every path into and out of each partition passes hold at FF, the closest by 21.7 ps (out of ``u_part2``) and 29.3 ps (into ``u_part1``), with skew over both levels 98.7 ps at SS and 77.0 ps at FF. Run main-full1 misses hold on one link out of ``u_part2`` by 7.3 ps at SS in flat timing, behind a clock slew buffer that the top's ECO put on that receiver's clock gate, Run main-full2, with the receivers' clock pins carrying extra hold uncertainty in the top's hold repair and the clock slew buffer replaced by a copy of the net's driver, meets hold on every link again: the closest by 18.8 ps at SS (out of ``u_part1``) and 19.1 ps at FF (into ``u_part2``), with skew over both levels 68.2 ps at SS and 90.1 ps at FF.
 
 =============================================  ===========================
 segment (SS)                                   target

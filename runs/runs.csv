@@ -105,3 +105,6 @@ top-post1,1fc7f15 with the clock balance step and the trunk arm guides (copy of 
 main-full1-partition,0de0f91,dpa_partition,make signoff from an empty build folder (clean clone; partition and views in 68 min),129.4,0,9.2,0,0,6875,,SIGNOFF PASS (27 checks); 43.4 mW; views written without driving cells
 main-full1-eco-slew,bdf2f82,dpa_top,third ECO step: slew and hold repaired on the second step's extraction and only the changed nets routed (stopped),49.6,0,-1.2,,1007,,,139 buffers in 103 nets and 5 hold buffers; the router stopped on DRT-1231 at u_assign.g_entry[59].entry_code[3]/SE and the retry freed 954 nets within 5 um and got past it; the route then ended with 1007 violations after 64 iterations (752 shorts along the north strip and in the centre); stage failed and the step was taken out
 main-full1,bdf2f82 (started at 0de0f91; third ECO step passed through by hand),dpa_top,make signoff from an empty build folder with the recipe's tail replayed by hand (top sign-off beside the partition's; power/ir/levels rerun with --only),44.1,0,0.8,201,0,5832,,SIGNOFF FAIL: hold -1.2 ps SS at u_part2/up_data[114] to g_receive[2].receive_word[114] (+1.3 TT; +0.8 FF); electrical open: 47 slew pins at SS (36 TT; 34 FF) worst 645 ps at wire10079/A; 218.0 mW; IR passes; flat timing setup +86.5 ps SS but hold -7.3 ps SS and -2.8 ps FF on that link; clock record: insertion 494.2 ps SS; skew 117.0 ps SS fails and 80.8 ps FF passes; top registers 423.5 to 494.2 ps SS; own checks pass
+main-full2,f28fabd (started af7daf3),dpa_top,"make signoff from empty, whole",55.8,0,4.0,246,0,5713.9,,"5 h 21 min; SIGNOFF FAIL in the run on slack (stale hold row only) and electrical: 57 slew pins SS (worst 677 ps), 8 capacitance pins (hold buffers, 36.2 fF); hold +25.0 SS, +14.2 TT, +4.0 FF; 217.8 mW; flat setup +59.2 SS, hold +18.8 SS, +4.0 FF; clock record skew 68.2 SS, 90.1 FF, insertion 446.7 SS; own checks pass"
+main-full2-partition,f28fabd (started af7daf3),dpa_partition,"make signoff from empty, whole",129.4,0,9.2,0,0,6875.1,,"SIGNOFF PASS, 27 checks; 43.4 mW; views byte-equal to main-full1"
+main-full2-pending,f28fabd,dpa_top,"signoff --only lock,slack,electrical",55.8,,4.0,,,,,"with hold, link-register and skew rows removed and capacitance row added: slack passes, electrical open on its rows"

@@ -2,11 +2,11 @@
 
 Ampthill-DPA is the raw-data parse and decode engine of an analytics accelerator, in ASAP7 at 850 MHz (1176 ps at SS, 0.63 V, 100 C). Host data arrives as 512-bit beats, is staged in two input SRAMs and dealt in 128-bit segments to four copies of one hardened partition. Each partition runs six lanes, and each lane interleaves two streams (CSV, JSON or compressed blocks) through a two-cycle transition loop on its own 256x64 table SRAM, retiring one state transition per cycle. Field chunks come back packed in 128-bit words and leave through two output SRAMs as 512-bit beats. At 8-bit symbols the engine takes 24 bytes per cycle (20.4 GB/s).
 
-**Neither release 1.0 nor main is signed off.** In release 1.0, `dpa_partition` gives SIGNOFF PASS, and `dpa_top` gives SIGNOFF FAIL at release (SIGNOFF OPEN in `make signoff`) on one group, electrical: 35 data pins over the 320 ps slew limit at SS. The project's clock record misses skew at FF (109.3 ps against 100 ps). Every other check passes. Main's last build (run main-full1, section "Main after release 1.0") misses the top's hold by 1.2 ps at one link and skew at SS (117.0 ps), and has 47 slew pins over. The open items are listed below and in `signoff/pending`.
+**Neither release 1.0 nor main is signed off.** In release 1.0, `dpa_partition` gives SIGNOFF PASS, and `dpa_top` gives SIGNOFF FAIL at release (SIGNOFF OPEN in `make signoff`) on one group, electrical: 35 data pins over the 320 ps slew limit at SS. The project's clock record misses skew at FF (109.3 ps against 100 ps). Every other check passes. Main's last build (run main-full2, one `make signoff` from an empty build folder, section "Main after release 1.0") passes the top's hold, flat timing and the clock record at both corners, and leaves the top's electrical group open: 57 pins over the slew limit and 8 over the capacitance limit at SS. The open items are listed below and in `signoff/pending`.
 
 ![Top level after routing](doc/images/dpa_top.png)
 
-The top level of release 1.0 after detailed routing, the three ECO steps and the final stage (run release-1.0): `u_part0` to `u_part3` in blue, the staging SRAMs in the centre, logic cells in green, flops in yellow, buffers and link repeaters in pink. The top's flops and clock gates stay in the centre, each gate beside its registers, and the channels and edges hold repeaters, port buffers and the trunk's taps.
+The top level of main after detailed routing, the three ECO steps and the final stage (run main-full2): `u_part0` to `u_part3` in blue, the staging SRAMs in the centre, logic cells in green, flops in yellow, buffers and link repeaters in pink. The top's flops and clock gates stay in the centre, each gate beside its registers, and the channels and edges hold repeaters, port buffers and the trunk's taps.
 
 ## Status
 
@@ -54,47 +54,38 @@ The release notes are in `doc/release.rst`. Short excerpts of the release run's 
 
 ## Main after release 1.0
 
-Main's figures come from run main-full1 (records `runs/top-eco-slew.rst` and `runs/runs.csv`): `make signoff` as one command in a clean clone with an empty build folder at the Makefile's pinned thread counts, started at commit 0de0f91 and moved to commit bdf2f82 before the first top stage (bdf2f82 changes only top ECO files). The partition and its views took 68 minutes, and the top reached its third ECO step after 5 hours. That step, which routed only the nets it changed, did not converge (1,007 routing violations after 64 iterations) and stopped the run. Its input was copied as its output by hand, so the database is the one that main's flow gives without that step. The rest of the recipe was then replayed by hand. The top's sign-off ran beside the partition's, so its power, IR and levels groups, which read the partition's report, were run again with `--only` once that report existed. Main's flow is the run's flow without the third step, which was taken out again.
+Main's figures come from run main-full2 (record `runs/top-clock-corners.rst`, rows in `runs/runs.csv`, figures in `runs/signoff.csv`): `make signoff` as one command in a clean clone with an empty build folder at the Makefile's pinned thread counts, 5 h 21 min of wall time (04:17 to 09:38), ending with EXIT 2 on the top's sign-off. It started at commit af7daf3, and the clone was moved forward to commits 83d892d, db11838 and f28fabd while it ran, each before the first stage that reads the files it changes (top tree step, global route and ECO scripts only). The design and flow are those of f28fabd; the commits after it change only records, docs, pictures and `signoff/pending`. `make handoff` and `make pictures` then ran on the same build.
 
 Changes since `v1.0`:
 
-- The trunk's arms to the partitions' clock pins are routed on M6; before, the global router had routed them as signals on M4 and M2. The records are `runs/top-clock-trunk.rst` (run top-post1) and, for the top's clock gate groups balanced on the route stage's extraction, `runs/top-clock-balance.rst`.
-- The partition's views are written without any port's driving cell. `write_timing_model` counts a port's driving cell into every arc of that port. The top's ECO adds 21 ps of hold uncertainty at the partitions' clock pins (24 before), from the measured gap to flat timing.
-- The DRT-1231 retry reads the stopped pin from the router's output. The earlier retry read the Tcl error, which holds only the message number. Main-full1 showed that the new retry gets past that pin.
+- The trunk's arms to the partitions' clock pins are routed on M6 (record `runs/top-clock-trunk.rst`), and the top's clock gate groups are balanced on the route stage's extraction (`runs/top-clock-balance.rst`).
+- The partition's views are written without any port's driving cell, which `write_timing_model` counts into every arc. The top's second ECO step adds 21 ps of hold uncertainty at the partitions' clock pins, from the measured gap to flat timing.
+- The DRT-1231 retry reads the stopped pin from the router's output.
+- The port's delay chain takes the partitions' registers 254 ps behind their clock pins as the top reads them (280 ps before, which left the top's registers 45.7 ps late at SS in run main-full1). Each staging SRAM gets a delay buffer at the tree step where it brings its lead nearer 14 ps, and another at the first ECO step if it is still clocked earlier at FF than the top's earliest register.
+- A clock pin over the first ECO step's clock slew target is driven by a copy of its net's driver, fed from the driver's input, instead of a buffer in front of it, which had made `u_merge.g_receive[2]`'s registers the design's latest clock pins.
+- The second ECO step's hold repair puts 8 ps more hold uncertainty on the 624 top clock pins that partition outputs reach (the link that missed in main-full1 read 6.1 ps better at the top than in flat timing).
 
-Figures of main-full1:
+Figures of main-full2:
 
-- `dpa_partition`: **SIGNOFF PASS** (27 checks). Setup +129.4 ps at SS, hold +9.2 ps at FF, 43.4 mW. These are the same figures as release-1.0.
-- `dpa_top`: **SIGNOFF FAIL**, on two things:
-  - Hold misses by 1.2 ps at SS, at one endpoint, `u_part2/up_data[114]` to `u_merge.g_receive[2].receive_word[114]`. It passes at TT (+1.3 ps) and at FF (+0.8 ps).
-  - 47 pins are over the slew limit at SS (36 at TT, 34 at FF), worst 645 ps at `wire10079/A`. This is the open slew row.
-  - Every other group passes. Setup +44.1 ps at SS, 218.0 mW; the IR group passes. The global route leaves 201 overflowing edges, and DRC passes.
-- Flat timing passes setup in both modes, with +86.5 ps at SS in the functional mode. It **misses hold** on the same link out of `u_part2`: -7.3 ps at SS and -2.8 ps at FF.
-- Cause of the hold miss: the first ECO step put a clock slew buffer in front of the `g_receive[2]` clock gate, whose clock pin had read 59.8 ps, and so moved that gate's 128 receive registers later. The second step's hold repair left this link at -1.2 ps.
-- Clock record (`make clock-record`):
-  - Insertion passes: 494.2 ps at SS, 313.9 ps at FF.
-  - Skew passes at FF (80.8 ps) and **misses at SS: 117.0 ps** against 100 ps.
-  - The partitions' registers span 386.0 to 438.3 ps at SS, and their clock pins lie within 2.3 ps of each other.
-  - The top's registers span 423.5 to 494.2 ps at SS (mean 453.1 ps, about 45 ps behind the partitions' mean of 407 ps). The latest are `g_receive[2]`'s registers, behind the ECO's clock slew buffer.
-  - The route stage's delay chain at the clock port did not bring the top back to the partitions' mean, as top-post1's record had expected of a build from the start.
-  - Excerpts: `runs/excerpts/main-full1-*`.
-- Own checks: the scan shift, scan-input proofs, four-state reset check, targets and clock gate spread pass.
+- `dpa_partition`: **SIGNOFF PASS** (27 checks). Setup +129.4 ps at SS, hold +9.2 ps at FF, 43.4 mW.
+- `dpa_top`: **SIGNOFF FAIL** in the run. Slack failed only because the pending hold row no longer matched a miss; with the row removed, `signoff run --only lock,slack,electrical` on the same build passes slack and leaves electrical open on its rows, so `make signoff` at main now reads SIGNOFF OPEN.
+  - Hold passes everywhere: +25.0 ps at SS, +14.2 ps at TT, +4.0 ps at FF. Setup +55.8 ps at SS.
+  - 57 pins are over the slew limit at SS (31 at TT, 24 at FF), worst 677 ps at `u_merge.g_receive[3].receive_word[41]$_DFF_P_/SI`.
+  - 8 hold buffers are over their 23.04 fF output limit at every corner, worst `hold9584/Y` 36.2 fF.
+  - The other 26 groups pass: 217.8 mW, IR drop 2.09%, clock slew 38.5 ps, DRC, LVS, gatesim 24 of 24. The global route leaves 246 overflowing edges to the detailed router, which ends with none.
+- Flat timing passes in both modes at SS and FF: setup +59.2 ps at SS, hold +18.8 ps at SS and +4.0 ps at FF.
+- Clock record (`make clock-record`): insertion 446.7 ps at SS and 320.6 ps at FF; skew **68.2 ps at SS and 90.1 ps at FF, both passing**. The partitions' clock pins read 135.4 to 145.2 ps at SS in context (`u_part2` and `u_part3` about 9 ps behind the others).
+- Own checks pass: scan shift of all 69 chains (0 mismatches), the scan-input proofs, the four-state reset check, the targets (top hold buffers 5.46%, SLVT 8.6%, channels 11.79 um) and the clock gate spread (67.2 um).
+- Excerpts: `runs/excerpts/main-full2-*`.
 
 ## Open items
 
-- Slew at the top: main-full1 has 47 data pins over 320 ps at SS (51 in top-post1, 35 in release 1.0). They are the ends of links that the router took far from the straight line, in the centre and along the partitions' north edge.
-  - Each of the top ECO's two steps routes every signal net again. The repair spaces repeaters for the routed wire, but each such route lays new detours on other nets.
-  - A third step that routed only its changed nets did not converge in that strip (run record "Top ECO, third step").
-  - The misses need routing room along the north strip and in the centre. This is the row in `signoff/pending`.
-- Hold on one link out of `u_part2` in main-full1: -1.2 ps at the top's sign-off (SS) and -7.3 ps in flat timing.
-  - The clock slew buffer that the first ECO step puts on the `g_receive[2]` clock gate moves that gate's registers later.
-  - The hold repair after it does not see the flat gap on links out of a partition. Its extra uncertainty is applied only at the partitions' clock pins, so it covers links into a partition, not out of one.
-  - This is a row in `signoff/pending`.
-- The top's link registers hang on the local tree in the centre, not on their pair's trunk branch as planned.
-  - The specification now records this choice (section "Clocking"), on the evidence of run top-post1: every link's hold passed in flat timing.
-  - Main-full1 misses one link by 7.3 ps (above), so the choice stays in `signoff/pending` until a build meets link hold with it.
-- Skew at SS: 117.0 ps in main-full1 against 100 ps. The top's registers stand about 45 ps behind the partitions' at SS, and the clock slew buffer on `g_receive[2]` adds to this (row in `signoff/pending`).
-- Main-full1 ran with manual steps (above). No single `make signoff` from an empty build folder has yet completed at main.
+- Electrical at the top (two rows in `signoff/pending`): 57 slew pins and 8 capacitance pins at SS in main-full2 (47 slew pins in main-full1, 35 in release 1.0).
+  - They are the ends of wires that the router took far from the straight line in the centre of the top and along the partitions' north edge: link repeaters' and hold buffers' inputs, and scan links between `u_merge.g_receive[3]`'s registers. The 8 capacitance misses are hold buffers on those scan links, each 8 to 14 um from its load on a net of 25 to 36 fF.
+  - Each of the top ECO's two steps routes every signal net again and lays new detours; a step that routed only its changed nets did not converge in the north strip (run main-full1), and no repair follows the last route.
+  - The misses need routing room in the centre and along the north strip (floorplan), not another repair round.
+- The FF skew margin is 9.9 ps; part of it is the 9 ps by which `u_part2`'s and `u_part3`'s clock pins trail the others after the ECO's routes (2.3 ps in main-full1).
+- The top is therefore not signed off, and no single `make signoff` has yet given SIGNOFF PASS at both levels.
 
 The project's own open items and the sign-off checks that still fail are listed in `signoff/pending`.
 
