@@ -50,30 +50,64 @@ set_clock_uncertainty -hold 29.0 [get_pins u_part*/clk]
 # A view's clock-to-output arcs read hold better than flat timing too, by less: on the one link that
 # missed in run main-full1, u_part2/up_data[114] into u_merge.g_receive[2], the top's sign-off read
 # -1.2 ps at SS and +0.8 ps at FF where flat timing read -7.3 and -2.8 ps, a gap of 6.1 and 3.6 ps.
-# The clock pins of the top's registers and SRAMs that a partition output reaches therefore carry 8 ps
-# of hold uncertainty on top of the constraints' 8 ps while hold is repaired, and it is taken off with
-# the other.
-set receivers {}
-set outputs [get_pins -of_objects [get_cells u_part*] -filter "direction == output"]
-foreach path [find_timing_paths -from $outputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
-  set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
-  if {$cell eq "" || [string match u_part* [get_full_name $cell]]} continue
-  foreach name {CLK clk} {
-    set clock_pin [get_pins -quiet [get_full_name $cell]/$name]
-    if {$clock_pin ne ""} {
-      dict set receivers [get_full_name $clock_pin] $clock_pin
+# Paths out of the partitions are therefore repaired with 8 ps in hand, the 6.1 ps gap with 2 ps more.
+# Run main-full2 put that margin as hold uncertainty on the 624 top clock pins that a partition output
+# reaches. Uncertainty on a clock pin covers every path that ends there, the scan links between those
+# registers among them: on the tree stage's database of run main-full3, with placement estimates, it
+# took 305 endpoints under the 10 ps repair margin, against 98 with the partitions' clock pin
+# uncertainty alone, and 209 of them were scan inputs (u_merge.g_receive[*].receive_word[*]/SI)
+# against 2. In main-full2 this step inserted 18 hold buffers
+# (8 in main-full1), and eight of them, on scan links between u_merge.g_receive[3]'s registers in the
+# crowded centre, were routed with detours and ended over their capacitance limit.
+# The margin is now put on the paths out of the partitions alone: the partitions' own arcs take a
+# smaller early derate than the constraints' 0.95 while hold is repaired, lowered in steps of 0.01
+# until every endpoint that a partition output reaches has lost at least 8 ps of hold slack (0.91 and
+# 8.7 ps on that database: 112 endpoints under the margin, 2 of them scan inputs, the 14 new ones data
+# inputs of u_merge.g_receive[1]). The constraints' value is then put back on the partitions as an
+# instance derate equal to the global one, which the written constraints list.
+proc partition_output_hold {outputs} {
+  set slacks {}
+  foreach path [find_timing_paths -from $outputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+    dict set slacks [get_full_name [get_property $path endpoint]] [get_property $path slack]
+  }
+  return $slacks
+}
+
+# The partitions are found by their master: other cells take names that start with u_part too.
+set partitions [get_cells -filter "ref_name == dpa_partition" *]
+if {[llength $partitions] != 4} {
+  error "ECO hold: expected 4 partitions, found [llength $partitions]"
+}
+set outputs [get_pins -of_objects $partitions -filter "direction == output"]
+set hold_before [partition_output_hold $outputs]
+if {[dict size $hold_before] == 0} {
+  error "ECO hold: no endpoint is reached from a partition output"
+}
+set partition_derate 0.95
+set least_loss 0.0
+while {$least_loss < 8.0} {
+  set partition_derate [expr {$partition_derate - 0.01}]
+  if {$partition_derate < 0.80} {
+    error "ECO hold: a partition derate of 0.80 takes only $least_loss ps off the paths out of the partitions"
+  }
+  set_timing_derate -early -cell_delay $partition_derate $partitions
+  set hold_derated [partition_output_hold $outputs]
+  set least_loss ""
+  dict for {endpoint slack} $hold_before {
+    if {![dict exists $hold_derated $endpoint]} {
+      error "ECO hold: $endpoint is no longer reached from a partition output under the derate"
+    }
+    set loss [expr {$slack - [dict get $hold_derated $endpoint]}]
+    if {$least_loss eq "" || $loss < $least_loss} {
+      set least_loss $loss
     }
   }
 }
-if {[dict size $receivers] == 0} {
-  error "ECO hold: no top register is reached from a partition output"
-}
-set receiver_pins [dict values $receivers]
-puts "ECO hold: [dict size $receivers] clock pins of the top reached from partition outputs carry 16.0 ps of hold uncertainty"
-set_clock_uncertainty -hold 16.0 $receiver_pins
+puts [format "ECO hold: the partitions' early derate %.2f takes %.1f ps or more off the hold slack of the %d endpoints that partition outputs reach" \
+  $partition_derate $least_loss [dict size $hold_before]]
 repair_timing_helper -hold
 unset_clock_uncertainty -hold [get_pins u_part*/clk]
-unset_clock_uncertainty -hold $receiver_pins
+set_timing_derate -early -cell_delay 0.95 $partitions
 place_and_route $before eco_hold all
 write_result 5_5_eco_hold
 
