@@ -158,7 +158,7 @@ A later reading of the plan against the requirements found five more cases, and 
    * - S14
      - Each of the top ECO's two steps routes every signal net again, which lays new detours on nets that were clean: the second step's repair leaves 54 slew misses on its own route, and the threshold swaps 47 (run main-full1; 57 slew and 8 capacitance misses, all in the centre, in run main-full2). A third step that routed only the nets it changed did not converge: 1,007 violations along the strip over the partitions' north edge after 64 iterations.
      - medium
-     - Open. The third step was taken out again (run record "Top ECO, third step"). The misses need routing room along the north strip and in the centre.
+     - Open. The third step was taken out again (run record "Top ECO, third step"). Routing only the nets still over a limit, inside the boxes round their pins, was tried on the partition's routed database and dropped: the router works through the whole block for 30 nets (record "Top hold margin out of the partitions"). The misses need routing room along the north strip and in the centre; the 8 capacitance misses of main-full2 are hold buffers that S16's uncertainty called for, which its new form no longer does.
      - The electrical group of the top's sign-off.
    * - S15
      - The top's clock meets the skew budget at one corner or the other but not both: its registers hang behind cells (the port's delay chain and the tree) and the partitions' behind the trunk's wire, so the top's registers came 45.7 ps behind the partitions' at SS and 8 ps ahead at FF (run main-full1). The chain was set against a partition latency of 280 ps where the top reads 254 ps, the staging SRAMs' 30 ps lead grew to 41 to 51 ps in routing and made them the earliest pins at FF, and a clock slew buffer made one gate's registers the latest at SS: skew 117.0 ps at SS.
@@ -168,5 +168,5 @@ A later reading of the plan against the requirements found five more cases, and 
    * - S16
      - A partition view's clock-to-output arcs read hold better than flat timing, by 6.1 ps at SS and 3.6 ps at FF on the link out of ``u_part2`` that missed by 1.2 ps at the top and 7.3 ps in flat timing (run main-full1); the top's hold repair allowed for the gap only at the partitions' clock pins, on links into a partition.
      - medium
-     - The second ECO step's hold repair puts 8 ps more hold uncertainty on the 624 top clock pins that partition outputs reach. Run main-full2: every link passes flat hold, the closest by 18.8 ps at SS and 19.1 ps at FF.
+     - The second ECO step's hold repair put 8 ps more hold uncertainty on the 624 top clock pins that partition outputs reach. Run main-full2: every link passes flat hold, the closest by 18.8 ps at SS and 19.1 ps at FF; but that uncertainty also covers the scan links ending at those registers, and took 207 more endpoints under the repair margin on the tree stage's database of run main-full3, 207 of them scan inputs (record "Top hold margin out of the partitions"), whose hold buffers ended over the capacitance limit in main-full2. Since commit 740c5b6 the margin is an early derate on the partitions' own arcs, lowered until every endpoint that a partition output reaches loses 8 ps (0.91 there; 14 more endpoints, no scan input). Not yet through a build.
      - Flat timing at SS and FF, groups "hold out of" each partition, and the slack group of the top's sign-off.

@@ -108,3 +108,7 @@ main-full1,bdf2f82 (started at 0de0f91; third ECO step passed through by hand),d
 main-full2,f28fabd (started af7daf3),dpa_top,"make signoff from empty, whole",55.8,0,4.0,246,0,5713.9,,"5 h 21 min; SIGNOFF FAIL in the run on slack (stale hold row only) and electrical: 57 slew pins SS (worst 677 ps), 8 capacitance pins (hold buffers, 36.2 fF); hold +25.0 SS, +14.2 TT, +4.0 FF; 217.8 mW; flat setup +59.2 SS, hold +18.8 SS, +4.0 FF; clock record skew 68.2 SS, 90.1 FF, insertion 446.7 SS; own checks pass"
 main-full2-partition,f28fabd (started af7daf3),dpa_partition,"make signoff from empty, whole",129.4,0,9.2,0,0,6875.1,,"SIGNOFF PASS, 27 checks; 43.4 mW; views byte-equal to main-full1"
 main-full2-pending,f28fabd,dpa_top,"signoff --only lock,slack,electrical",55.8,,4.0,,,,,"with hold, link-register and skew rows removed and capacitance row added: slack passes, electrical open on its rows"
+main-full3-partition,da8c32c,dpa_partition,"make signoff from empty, partition part (replacement machine)",129.4,0,9.2,0,0,6875.1,,"SIGNOFF PASS, 27 checks; 43.4 mW; figures equal to main-full2; partition and views 2 h 48 min, detailed route 2 h 05 min at 12 threads"
+main-full3-holdmargin,740c5b6,dpa_top,"trial on main-full3's 4_cts.odb, placement estimates, no repair",,,,,,,,"endpoints under the 10 ps hold margin: 98 with the partitions' 29 ps clock pin uncertainty, 305 (209 scan inputs) with main-full2's 16 ps on the 624 receiving clock pins, 112 (2 scan inputs) with the partitions' early derate at 0.91 instead"
+main-full3-reroute,none (not committed),dpa_partition,"trial: 30 nets over a 150 ps slew limit routed alone inside their pin boxes, on main-full3's 5_2_route.odb",,,,,,,,"stopped: the router assigned tracks for the whole block and took 6.5 minutes for 10% of its first pass at 3 threads; the addition was dropped"
+main-full3,740c5b6 (started da8c32c),dpa_top,"make signoff from empty (replacement machine), stopped with the session",,,,,,,,"top built from 14:41; stopped before its ECO; see record Top hold margin out of the partitions"

@@ -1,0 +1,48 @@
+Top hold margin out of the partitions, a reroute of the nets over a limit, and run main-full3
+============================================================================================
+
+Run main-full2 left the top's electrical group open on 57 slew and 8 capacitance pins at SS. The 8 capacitance misses were HB4 hold buffers inserted by the second ECO step on scan links between ``u_merge.g_receive[3]``'s registers, and the worst slew pins were those links' scan inputs (``receive_word[41]``, ``[18]``, ``[48]``, ``[75]``, ``[109]``, ``[29]`` ``/SI``). That step inserted 18 hold buffers in main-full2 against 8 in main-full1, and the one change to it between the two runs was the 8 ps of hold uncertainty on the 624 top clock pins that partition outputs reach (record "Top clock across corners and hold out of the partitions"). This record reads the cause, gives the change, a trial that was dropped, and the build that was started on this machine.
+
+Cause
+-----
+
+Hold uncertainty set on a clock pin applies to every path that ends at that pin's register, not only to the paths from a partition output. The receiving registers of ``u_merge.g_receive[*]`` are also stitched into scan chains, register to register, and those scan links sit close to the repair margin.
+
+Trial (``flow/top/trials/hold_margin.tcl``), on the tree stage's database ``4_cts.odb`` of run main-full3 (below), with placement estimates and both corners loaded, in a work area of its own at three threads; no repair is run, only the endpoints under the 10 ps repair margin are counted:
+
+=========================================================================  ==========  ===========
+scheme                                                                     endpoints   scan inputs
+=========================================================================  ==========  ===========
+no extra uncertainty                                                       4           2
+partitions' clock pins at 29 ps (as in the step, links into a partition)   98          2
+and 16 ps on the 624 receiving clock pins (main-full2's step)              305         209
+and, in place of that, the partitions' arcs at an early derate of 0.91     112         2
+derate put back to 0.95 and the partitions' uncertainty taken off          4           2
+=========================================================================  ==========  ===========
+
+The 207 endpoints that the uncertainty adds are scan inputs of ``u_merge.g_receive[0]`` to ``[3]`` and of ``u_distributor.g_dealer[*].slot_credits``, among them ``receive_word[18]``, ``[29]``, ``[48]`` and ``[109]`` of ``g_receive[3]``, which are on main-full2's slew list. The 14 endpoints that the derate adds are all data inputs of ``u_merge.g_receive[1]``, reached from partition outputs. The step's own search lowered the derate from 0.95 in steps of 0.01 and stopped at 0.91, where every one of the 684 endpoints that a partition output reaches had lost at least 8.7 ps of hold slack.
+
+A first version selected the partitions as ``u_part*``, which also matched four tie cells (``u_part0_10`` and so on, ``TIELOx1``); the trial's written constraints showed the derate on them. The step now selects the partitions by their master and stops unless it finds four. The counts above are from the corrected version and equal those of the first, since a tie cell has no timing arc.
+
+Change
+------
+
+Commit 740c5b6, ``flow/top/eco_hold.tcl``: while the second ECO step repairs hold, paths out of the partitions get their 8 ps by an early cell derate on the four partitions, found by the step itself as above, in place of the uncertainty on the receiving clock pins. The 29 ps at the partitions' clock pins for links into a partition stays. After the repair the partitions take the constraints' 0.95 again, as instance derates, which the step's written constraints list (sign-off reads the project's constraints, not those).
+
+The change has not yet been through a build: run main-full3 below was stopped before its top ECO. How many hold buffers the step inserts with it, and whether the capacitance misses go, is for the next build to show.
+
+Trial dropped: routing only the nets over a limit
+-------------------------------------------------
+
+A third-step addition was written that routes again, alone, the nets still over the slew or capacitance limit after the threshold swaps, with their guides replaced by the box round their pins (widened by two global-route cells, every routing layer), keeping the swapped database unless the route is clean and leaves fewer misses. It was tried first on the partition's routed database of run main-full3 (``5_2_route.odb``, three threads), with a slew limit of 150 ps set so that nets would count as misses: 22,109 pins on 775 nets, of which 30 nets were taken. The detailed router assigned tracks for the whole block (181,724 vertical and 136,728 horizontal wires) and needed 6.5 minutes for the first 10% of its first pass, about the pace of a whole-block route, so asking for 30 nets costs a whole route of the block. At the top that would be a whole-top route at the step's four threads, with the non-convergence of run main-full1's changed-nets route (1,007 violations) as a likely end. The trial was stopped there and the addition was not committed.
+
+Run main-full3
+--------------
+
+``make signoff`` as one command in a clean clone of main with an empty build folder, at the Makefile's pinned thread counts, started at 11:52 at commit da8c32c on a machine that replaced the one of main-full2 (the build folders did not survive). The clone was moved to commit 740c5b6 at 15:36, during the top's global route; that commit changes only ``flow/top/eco_hold.tcl``, which no stage reads before the second ECO step. The continuous integration check ran beside it from 11:55 to 12:45 (niced).
+
+- The partition and its views took 2 h 48 min (11:52 to 14:40), of which detailed routing 2 h 05 min at 12 threads (12:26 to 14:31): first pass 25.5 minutes, second 35.5 minutes, 0 violations at the end. In main-full2 the partition and its views took about 72 minutes, so this machine routes roughly two to three times slower; the first pass overlapped the integration check.
+- ``dpa_partition``: **SIGNOFF PASS** (27 checks), setup +129.4 ps, hold +9.2 ps, 43.4 mW: the figures of main-full2, so the partition repeats on this machine.
+- The top started at 14:41 and had reached its global route when this record was written.
+
+At this pace a whole ``make signoff`` takes longer than a session leaves, so the run was stopped with the session, before the top's ECO; its later stages are recorded in the run table when they have run.

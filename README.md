@@ -2,7 +2,7 @@
 
 Ampthill-DPA is the raw-data parse and decode engine of an analytics accelerator, in ASAP7 at 850 MHz (1176 ps at SS, 0.63 V, 100 C). Host data arrives as 512-bit beats, is staged in two input SRAMs and dealt in 128-bit segments to four copies of one hardened partition. Each partition runs six lanes, and each lane interleaves two streams (CSV, JSON or compressed blocks) through a two-cycle transition loop on its own 256x64 table SRAM, retiring one state transition per cycle. Field chunks come back packed in 128-bit words and leave through two output SRAMs as 512-bit beats. At 8-bit symbols the engine takes 24 bytes per cycle (20.4 GB/s).
 
-**Neither release 1.0 nor main is signed off.** In release 1.0, `dpa_partition` gives SIGNOFF PASS, and `dpa_top` gives SIGNOFF FAIL at release (SIGNOFF OPEN in `make signoff`) on one group, electrical: 35 data pins over the 320 ps slew limit at SS. The project's clock record misses skew at FF (109.3 ps against 100 ps). Every other check passes. Main's last build (run main-full2, one `make signoff` from an empty build folder, section "Main after release 1.0") passes the top's hold, flat timing and the clock record at both corners, and leaves the top's electrical group open: 57 pins over the slew limit and 8 over the capacitance limit at SS. The open items are listed below and in `signoff/pending`.
+**Neither release 1.0 nor main is signed off.** In release 1.0, `dpa_partition` gives SIGNOFF PASS, and `dpa_top` gives SIGNOFF FAIL at release (SIGNOFF OPEN in `make signoff`) on one group, electrical: 35 data pins over the 320 ps slew limit at SS. The project's clock record misses skew at FF (109.3 ps against 100 ps). Every other check passes. Main's last complete build (run main-full2, one `make signoff` from an empty build folder, section "Main after release 1.0") passes the top's hold, flat timing and the clock record at both corners, and leaves the top's electrical group open: 57 pins over the slew limit and 8 over the capacitance limit at SS. The open items are listed below and in `signoff/pending`.
 
 ![Top level after routing](doc/images/dpa_top.png)
 
@@ -78,13 +78,21 @@ Figures of main-full2:
 - Own checks pass: scan shift of all 69 chains (0 mismatches), the scan-input proofs, the four-state reset check, the targets (top hold buffers 5.46%, SLVT 8.6%, channels 11.79 um) and the clock gate spread (67.2 um).
 - Excerpts: `runs/excerpts/main-full2-*`.
 
+Since main-full2 (record `runs/top-hold-margin.rst`):
+
+- Commit 740c5b6 changes the second ECO step's hold margin for paths out of the partitions: main-full2's 8 ps of hold uncertainty on the 624 receiving clock pins also covered the scan links ending at those registers, and on the tree stage's database of run main-full3 it took 207 more endpoints under the repair margin, all of them scan inputs; the hold buffers on such links were main-full2's 8 capacitance misses. The step now puts an early derate on the partitions' own arcs instead (0.91 there, at least 8.7 ps off every endpoint that a partition output reaches, 14 more endpoints under the margin and no scan input). **This change has not been through a build yet**: main's figures above are still those of main-full2, whose flow differs from main's only in this step.
+- Run main-full3, `make signoff` from an empty build folder on a replacement machine (started at da8c32c, moved to 740c5b6 during the top's global route), gave `dpa_partition` **SIGNOFF PASS** with main-full2's figures (setup +129.4 ps, hold +9.2 ps, 43.4 mW), but routes about two to three times slower than main-full2's machine (the partition's detailed route alone took 2 h 05 min at 12 threads), and was stopped with the session during the top's build, before its ECO.
+- Routing only the nets still over a limit after the last ECO step was tried on the partition's routed database and dropped: the detailed router works through the whole block even for 30 nets.
+
 ## Open items
 
 - Electrical at the top (two rows in `signoff/pending`): 57 slew pins and 8 capacitance pins at SS in main-full2 (47 slew pins in main-full1, 35 in release 1.0).
   - They are the ends of wires that the router took far from the straight line in the centre of the top and along the partitions' north edge: link repeaters' and hold buffers' inputs, and scan links between `u_merge.g_receive[3]`'s registers. The 8 capacitance misses are hold buffers on those scan links, each 8 to 14 um from its load on a net of 25 to 36 fF.
   - Each of the top ECO's two steps routes every signal net again and lays new detours; a step that routed only its changed nets did not converge in the north strip (run main-full1), and no repair follows the last route.
-  - The misses need routing room in the centre and along the north strip (floorplan), not another repair round.
+  - The misses need routing room in the centre and along the north strip (floorplan), not another repair round. The 8 capacitance misses, and the slew of the scan inputs behind them, came from hold buffers that the second ECO step's uncertainty on the receiving clock pins called for on scan links; commit 740c5b6 takes that cause away, untried in a build.
 - The FF skew margin is 9.9 ps; part of it is the 9 ps by which `u_part2`'s and `u_part3`'s clock pins trail the others after the ECO's routes (2.3 ps in main-full1).
+- The second ECO step's new hold margin (commit 740c5b6) awaits its first build.
+- On the machine of run main-full3 one `make signoff` from an empty build folder takes longer than the five hours that main-full2 took (partition and views 2 h 48 min, against about 72 minutes); its wall time there is not measured.
 - The top is therefore not signed off, and no single `make signoff` has yet given SIGNOFF PASS at both levels.
 
 The project's own open items and the sign-off checks that still fail are listed in `signoff/pending`.
