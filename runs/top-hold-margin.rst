@@ -43,6 +43,6 @@ Run main-full3
 
 - The partition and its views took 2 h 48 min (11:52 to 14:40), of which detailed routing 2 h 05 min at 12 threads (12:26 to 14:31): first pass 25.5 minutes, second 35.5 minutes, 0 violations at the end. In main-full2 the partition and its views took about 72 minutes, so this machine routes roughly two to three times slower; the first pass overlapped the integration check.
 - ``dpa_partition``: **SIGNOFF PASS** (27 checks), setup +129.4 ps, hold +9.2 ps, 43.4 mW: the figures of main-full2, so the partition repeats on this machine.
-- The top started at 14:41 and had reached its global route when this record was written.
+- The top started at 14:41. Its tree step wrote ``4_cts.odb`` at 15:11, the database of the trial above. Global routing (15:12 to 16:36, repair and timing included) left 246 overflowing edges (M6 73, M7 173) and read the register tree 54.3 ps ahead of the partitions' registers, so it removed two buffers of the port's delay chain: the same figures as main-full2. Its timing at global route: setup +58.7 ps at SS, hold +28.3 ps at SS and +10.0 ps at FF, 2,721 hold buffers (4.96% of the top's cell area). Detailed routing started at 16:42.
 
-At this pace a whole ``make signoff`` takes longer than a session leaves, so the run was stopped with the session, before the top's ECO; its later stages are recorded in the run table when they have run.
+At this pace a whole ``make signoff`` takes longer than a session leaves, so the run was stopped with the session, in the top's detailed routing, before its ECO.
