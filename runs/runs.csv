@@ -111,4 +111,4 @@ main-full2-pending,f28fabd,dpa_top,"signoff --only lock,slack,electrical",55.8,,
 main-full3-partition,da8c32c,dpa_partition,"make signoff from empty, partition part (replacement machine)",129.4,0,9.2,0,0,6875.1,,"SIGNOFF PASS, 27 checks; 43.4 mW; figures equal to main-full2; partition and views 2 h 48 min, detailed route 2 h 05 min at 12 threads"
 main-full3-holdmargin,740c5b6,dpa_top,"trial on main-full3's 4_cts.odb, placement estimates, no repair",,,,,,,,"endpoints under the 10 ps hold margin: 98 with the partitions' 29 ps clock pin uncertainty, 305 (209 scan inputs) with main-full2's 16 ps on the 624 receiving clock pins, 112 (2 scan inputs) with the partitions' early derate at 0.91 instead"
 main-full3-reroute,none (not committed),dpa_partition,"trial: 30 nets over a 150 ps slew limit routed alone inside their pin boxes, on main-full3's 5_2_route.odb",,,,,,,,"stopped: the router assigned tracks for the whole block and took 6.5 minutes for 10% of its first pass at 3 threads; the addition was dropped"
-main-full3,740c5b6 (started da8c32c),dpa_top,"make signoff from empty (replacement machine), stopped with the session",58.7,0,10.0,246,,,,"top built from 14:41; global route 246 overflowing edges and chain gap -54.3 ps (2 buffers removed) as in main-full2, setup +58.7 ps SS, hold +10.0 ps FF at global route; stopped in the top's detailed route, before its ECO"
+main-full3,740c5b6 (started da8c32c),dpa_top,"make signoff from empty (replacement machine), stopped by hand",58.7,0,10.0,246,,,,"top built from 14:41; global route 246 overflowing edges and chain gap -54.3 ps (2 buffers removed) as in main-full2, setup +58.7 ps SS, hold +10.0 ps FF at global route; stopped by hand at 16:45 in the top's detailed route, before its ECO"

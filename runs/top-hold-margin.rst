@@ -45,4 +45,6 @@ Run main-full3
 - ``dpa_partition``: **SIGNOFF PASS** (27 checks), setup +129.4 ps, hold +9.2 ps, 43.4 mW: the figures of main-full2, so the partition repeats on this machine.
 - The top started at 14:41. Its tree step wrote ``4_cts.odb`` at 15:11, the database of the trial above. Global routing (15:12 to 16:36, repair and timing included) left 246 overflowing edges (M6 73, M7 173) and read the register tree 54.3 ps ahead of the partitions' registers, so it removed two buffers of the port's delay chain: the same figures as main-full2. Its timing at global route: setup +58.7 ps at SS, hold +28.3 ps at SS and +10.0 ps at FF, 2,721 hold buffers (4.96% of the top's cell area). Detailed routing started at 16:42.
 
-At this pace a whole ``make signoff`` takes longer than a session leaves, so the run was stopped with the session, in the top's detailed routing, before its ECO.
+At this pace a whole ``make signoff`` takes longer than a session leaves. The run was therefore stopped by hand at 16:45, three minutes into the top's detailed routing and before its ECO, so that the integration check of the hand-in had the cores to itself.
+
+Excerpts: ``runs/excerpts/main-full3-partition-signoff.txt`` (the partition's verdict), ``main-full3-hold-margin-trial.txt`` (the trial's counts) and ``main-full3-top-grt-ss.txt`` (the top's timing and clock arrivals at global route, SS).

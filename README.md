@@ -81,7 +81,7 @@ Figures of main-full2:
 Since main-full2 (record `runs/top-hold-margin.rst`):
 
 - Commit 740c5b6 changes the second ECO step's hold margin for paths out of the partitions: main-full2's 8 ps of hold uncertainty on the 624 receiving clock pins also covered the scan links ending at those registers, and on the tree stage's database of run main-full3 it took 207 more endpoints under the repair margin, all of them scan inputs; the hold buffers on such links were main-full2's 8 capacitance misses. The step now puts an early derate on the partitions' own arcs instead (0.91 there, at least 8.7 ps off every endpoint that a partition output reaches, 14 more endpoints under the margin and no scan input). **This change has not been through a build yet**: main's figures above are still those of main-full2, whose flow differs from main's only in this step.
-- Run main-full3, `make signoff` from an empty build folder on a replacement machine (started at da8c32c, moved to 740c5b6 during the top's global route), gave `dpa_partition` **SIGNOFF PASS** with main-full2's figures (setup +129.4 ps, hold +9.2 ps, 43.4 mW), but routes about two to three times slower than main-full2's machine (the partition's detailed route alone took 2 h 05 min at 12 threads), and was stopped with the session during the top's build, before its ECO.
+- Run main-full3, `make signoff` from an empty build folder on a replacement machine (started at da8c32c, moved to 740c5b6 during the top's global route), gave `dpa_partition` **SIGNOFF PASS** with main-full2's figures (setup +129.4 ps, hold +9.2 ps, 43.4 mW), but routes about two to three times slower than main-full2's machine (the partition's detailed route alone took 2 h 05 min at 12 threads), and was stopped by hand in the top's detailed routing, before its ECO, since it could not end within the session.
 - Routing only the nets still over a limit after the last ECO step was tried on the partition's routed database and dropped: the detailed router works through the whole block even for 30 nets.
 
 ## Open items
