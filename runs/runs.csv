@@ -112,3 +112,6 @@ main-full3-partition,da8c32c,dpa_partition,"make signoff from empty, partition p
 main-full3-holdmargin,740c5b6,dpa_top,"trial on main-full3's 4_cts.odb, placement estimates, no repair",,,,,,,,"endpoints under the 10 ps hold margin: 98 with the partitions' 29 ps clock pin uncertainty, 305 (209 scan inputs) with main-full2's 16 ps on the 624 receiving clock pins, 112 (2 scan inputs) with the partitions' early derate at 0.91 instead"
 main-full3-reroute,none (not committed),dpa_partition,"trial: 30 nets over a 150 ps slew limit routed alone inside their pin boxes, on main-full3's 5_2_route.odb",,,,,,,,"stopped: the router assigned tracks for the whole block and took 6.5 minutes for 10% of its first pass at 3 threads; the addition was dropped"
 main-full3,740c5b6 (started da8c32c),dpa_top,"make signoff from empty (replacement machine), stopped by hand",58.7,0,10.0,246,,,,"top built from 14:41; global route 246 overflowing edges and chain gap -54.3 ps (2 buffers removed) as in main-full2, setup +58.7 ps SS, hold +10.0 ps FF at global route; stopped by hand at 16:45 in the top's detailed route, before its ECO"
+main-full4-partition,68607fc (build of main-full3),dpa_partition,"make signoff resumed on main-full3's build folder, partition sign-off",129.4,0,9.2,0,0,6875.1,,"SIGNOFF PASS, 27 checks; 43.4 mW; views written again and found unchanged by the top's stamps; sign-off 18:40 to 19:12 at 4 threads"
+main-full4-route,68607fc (build of main-full3),dpa_top,"make signoff resumed on main-full3's build folder, top detailed route",,,,,0,,,"18:40 to 20:06 at 12 threads (router 5,102 s); 0 violations"
+main-full4-eco,68607fc (build of main-full3),dpa_top,"first ECO step, closing extraction",60.4,0,2.6,,0,,,"20:06 to 21:49 at 12 threads; repair_design found 514 slew and 10 capacitance misses, 1,240 buffers; 53 hold buffers; 33 slew and 0 capacitance misses after; hold is the worst of both corners; partitions' clock pins 150.7 to 163.6 ps SS, 111.1 to 122.2 ps FF (east pair late)"

@@ -1,5 +1,5 @@
-Top hold margin out of the partitions, a reroute of the nets over a limit, and run main-full3
-============================================================================================
+Top hold margin out of the partitions, a reroute of the nets over a limit, and runs main-full3 and main-full4
+===========================================================================================================
 
 Run main-full2 left the top's electrical group open on 57 slew and 8 capacitance pins at SS. The 8 capacitance misses were HB4 hold buffers inserted by the second ECO step on scan links between ``u_merge.g_receive[3]``'s registers, and the worst slew pins were those links' scan inputs (``receive_word[41]``, ``[18]``, ``[48]``, ``[75]``, ``[109]``, ``[29]`` ``/SI``). That step inserted 18 hold buffers in main-full2 against 8 in main-full1, and the one change to it between the two runs was the 8 ps of hold uncertainty on the 624 top clock pins that partition outputs reach (record "Top clock across corners and hold out of the partitions"). This record reads the cause, gives the change, a trial that was dropped, and the build that was started on this machine.
 
@@ -48,3 +48,28 @@ Run main-full3
 At this pace a whole ``make signoff`` takes longer than a session leaves. The run was therefore stopped by hand at 16:45, three minutes into the top's detailed routing and before its ECO, so that the integration check of the hand-in had the cores to itself.
 
 Excerpts: ``runs/excerpts/main-full3-partition-signoff.txt`` (the partition's verdict), ``main-full3-hold-margin-trial.txt`` (the trial's counts) and ``main-full3-top-grt-ss.txt`` (the top's timing and clock arrivals at global route, SS).
+
+Run main-full4: main-full3's build resumed
+------------------------------------------
+
+``make signoff`` as one command in main-full3's clone, moved to commit 68607fc (commits 32692a5 to 68607fc change only records), on main-full3's build folder, which survived on this machine. Every stage reruns when the content of what it reads changes, so the stamps kept the partition and the top up to global route, and the first stage to run was the top's detailed route. This is not a build from an empty folder, and its wall time is not that of one. It started at 18:38.
+
+- The partition's views were written again (18:38 to 18:40), and the top's stamps found them unchanged. The partition's sign-off ran beside the top (18:40 to 19:12, 4 threads): **SIGNOFF PASS**, 27 checks, setup +129.4 ps, hold +9.2 ps, 43.4 mW, as in main-full2 and main-full3.
+- The top's detailed route (18:40 to 20:06, 12 threads, 1 h 26 min, of which the router 5,102 s) ended with 0 violations.
+- The first ECO step (20:06 to 21:49, 12 threads, 1 h 43 min, most of it the whole-top route) read the route stage at setup +63.5 ps, hold +7.0 ps, 200 slew and 4 capacitance misses on its extraction. Three clock pins over the 55 ps clock slew target, each driven by a copy of its net's driver; ``repair_design`` on the route stage's extraction found 514 slew and 10 capacitance misses and inserted 1,240 buffers on 479 nets; hold repair inserted 53 buffers; 1,353 cells new, resized or moved, 1,925 nets changed, 247 changed links held on M6 and M7; the router ended with 0 violations. Its closing extraction reads setup +60.4 ps and hold +2.6 ps (worst of both corners), 33 slew and 0 capacitance misses, and no clock pin over 55 ps.
+- The second ECO step, the first build of commit 740c5b6, started at 21:50. Its search stopped at a derate of 0.91, which takes 8.6 ps or more off the hold slack of the 684 endpoints that partition outputs reach. ``repair_design`` on the first step's extraction found 126 slew and 8 capacitance misses and inserted 205 buffers on 124 nets; hold repair found 162 endpoints under its 10 ps margin and inserted **12 hold buffers**, against 18 in main-full2, and the endpoints named in its log are data inputs of ``u_merge.g_receive[1]``, ``u_merge.out_data`` and ``u_ingress.tail_data``. 361 cells were new, resized or moved and 604 nets changed. The legalizer moved one cell 143.4 um (the log's maximum displacement; average 0.1 um), which was not traced.
+
+Partitions' clock pins. ``flow/top/trials/clock_pins.tcl``, one corner a session, on the route stage's database with its extraction and on the first ECO step's:
+
+==================================  ==========  ==========  ==========  ==========  ======
+database, corner                    u_part0     u_part1     u_part2     u_part3     spread
+==================================  ==========  ==========  ==========  ==========  ======
+route stage (5_3_fillcell), SS      169.2       178.4       179.8       170.7       10.6
+route stage, FF                     129.7       139.6       140.3       130.5       10.6
+first ECO step (5_4_eco), SS        150.7       150.8       163.6       162.4       12.9
+first ECO step, FF                  111.1       111.2       122.2       121.0       11.1
+==================================  ==========  ==========  ==========  ==========  ======
+
+After the route stage the inner pair trails the outer; after the first ECO step, which replaces the arms' guides by M6 and M7 bands and routes them again, the east pair trails the west by 11 to 13 ps at both corners, the pattern of main-full2's clock record (``u_part2`` and ``u_part3`` about 9 ps behind). The plan allows 15 ps between the four pins. Which part of the arms makes the east pair's delay (the band's length from the tap or its vias) was not read.
+
+DRT-1231 pin. ``flow/top/trials/pin_access.tcl`` on the first ECO step's database: ``u_assign.g_entry[59].entry_code[3]$_DFF_P_`` is an ``SDFHx1_ASAP7_75t_L``, mirrored, at x 378.81, y 115.83 um, north of the staging SRAMs in the centre. Its SE pin is a 1.02 um bar on M2 along the cell's edge with two M1 stubs, on a scan enable net of 53 pins, and 51 cells stand within 1.5 um across and 0.3 um up and down, among them six more registers and the clock gate of the same entry and a BUFx24 of that gate's branch in the row below. None of this run's whole-top routes stopped on it (no DRT-1231 in the log); it stopped only routes of the changed nets, which no step runs. Why the router found no access point there was not traced further.
