@@ -115,3 +115,4 @@ main-full3,740c5b6 (started da8c32c),dpa_top,"make signoff from empty (replaceme
 main-full4-partition,68607fc (build of main-full3),dpa_partition,"make signoff resumed on main-full3's build folder, partition sign-off",129.4,0,9.2,0,0,6875.1,,"SIGNOFF PASS, 27 checks; 43.4 mW; views written again and found unchanged by the top's stamps; sign-off 18:40 to 19:12 at 4 threads"
 main-full4-route,68607fc (build of main-full3),dpa_top,"make signoff resumed on main-full3's build folder, top detailed route",,,,,0,,,"18:40 to 20:06 at 12 threads (router 5,102 s); 0 violations"
 main-full4-eco,68607fc (build of main-full3),dpa_top,"first ECO step, closing extraction",60.4,0,2.6,,0,,,"20:06 to 21:49 at 12 threads; repair_design found 514 slew and 10 capacitance misses, 1,240 buffers; 53 hold buffers; 33 slew and 0 capacitance misses after; hold is the worst of both corners; partitions' clock pins 150.7 to 163.6 ps SS, 111.1 to 122.2 ps FF (east pair late)"
+main-full4-ecohold,68607fc (build of main-full3),dpa_top,"second ECO step, cut off",,,,,,,,"first build of the partition derate (740c5b6): derate 0.91, 205 slew and capacitance buffers on 124 nets, 12 hold buffers; the machine was shut down in the step's detailed route at about 22:30 and the build folder was lost; no figure past the hold repair"

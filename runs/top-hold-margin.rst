@@ -58,6 +58,7 @@ Run main-full4: main-full3's build resumed
 - The top's detailed route (18:40 to 20:06, 12 threads, 1 h 26 min, of which the router 5,102 s) ended with 0 violations.
 - The first ECO step (20:06 to 21:49, 12 threads, 1 h 43 min, most of it the whole-top route) read the route stage at setup +63.5 ps, hold +7.0 ps, 200 slew and 4 capacitance misses on its extraction. Three clock pins over the 55 ps clock slew target, each driven by a copy of its net's driver; ``repair_design`` on the route stage's extraction found 514 slew and 10 capacitance misses and inserted 1,240 buffers on 479 nets; hold repair inserted 53 buffers; 1,353 cells new, resized or moved, 1,925 nets changed, 247 changed links held on M6 and M7; the router ended with 0 violations. Its closing extraction reads setup +60.4 ps and hold +2.6 ps (worst of both corners), 33 slew and 0 capacitance misses, and no clock pin over 55 ps.
 - The second ECO step, the first build of commit 740c5b6, started at 21:50. Its search stopped at a derate of 0.91, which takes 8.6 ps or more off the hold slack of the 684 endpoints that partition outputs reach. ``repair_design`` on the first step's extraction found 126 slew and 8 capacitance misses and inserted 205 buffers on 124 nets; hold repair found 162 endpoints under its 10 ps margin and inserted **12 hold buffers**, against 18 in main-full2, and the endpoints named in its log are data inputs of ``u_merge.g_receive[1]``, ``u_merge.out_data`` and ``u_ingress.tail_data``. 361 cells were new, resized or moved and 604 nets changed. The legalizer moved one cell 143.4 um (the log's maximum displacement; average 0.1 um), which was not traced.
+- The run ended there: the machine was shut down at about 22:30, while the second step's detailed route was in its first iteration, and its replacement came up without the build folder. The second step's closing extraction, the third step, the final stage, the top's sign-off and the project's checks after it never ran in main-full4, so commit 740c5b6 still has no figure past its hold repair. Run main-full5 builds from an empty folder on the replacement machine.
 
 Partitions' clock pins. ``flow/top/trials/clock_pins.tcl``, one corner a session, on the route stage's database with its extraction and on the first ECO step's:
 
