@@ -1,4 +1,4 @@
-Top hold margin out of the partitions, a reroute of the nets over a limit, and runs main-full3 and main-full4
+Top hold margin out of the partitions, a reroute of the nets over a limit, and runs main-full3 to main-full5
 ===========================================================================================================
 
 Run main-full2 left the top's electrical group open on 57 slew and 8 capacitance pins at SS. The 8 capacitance misses were HB4 hold buffers inserted by the second ECO step on scan links between ``u_merge.g_receive[3]``'s registers, and the worst slew pins were those links' scan inputs (``receive_word[41]``, ``[18]``, ``[48]``, ``[75]``, ``[109]``, ``[29]`` ``/SI``). That step inserted 18 hold buffers in main-full2 against 8 in main-full1, and the one change to it between the two runs was the 8 ps of hold uncertainty on the 624 top clock pins that partition outputs reach (record "Top clock across corners and hold out of the partitions"). This record reads the cause, gives the change, a trial that was dropped, and the build that was started on this machine.
@@ -74,3 +74,30 @@ first ECO step, FF                  111.1       111.2       122.2       121.0   
 After the route stage the inner pair trails the outer; after the first ECO step, which replaces the arms' guides by M6 and M7 bands and routes them again, the east pair trails the west by 11 to 13 ps at both corners, the pattern of main-full2's clock record (``u_part2`` and ``u_part3`` about 9 ps behind). The plan allows 15 ps between the four pins. Which part of the arms makes the east pair's delay (the band's length from the tap or its vias) was not read.
 
 DRT-1231 pin. ``flow/top/trials/pin_access.tcl`` on the first ECO step's database: ``u_assign.g_entry[59].entry_code[3]$_DFF_P_`` is an ``SDFHx1_ASAP7_75t_L``, mirrored, at x 378.81, y 115.83 um, north of the staging SRAMs in the centre. Its SE pin is a 1.02 um bar on M2 along the cell's edge with two M1 stubs, on a scan enable net of 53 pins, and 51 cells stand within 1.5 um across and 0.3 um up and down, among them six more registers and the clock gate of the same entry and a BUFx24 of that gate's branch in the row below. None of this run's whole-top routes stopped on it (no DRT-1231 in the log); it stopped only routes of the changed nets, which no step runs. Why the router found no access point there was not traced further.
+
+Run main-full5: from an empty build folder on the next replacement machine
+----------------------------------------------------------------------------
+
+``make signoff`` as one command in a clean clone of main at commit 3d4beff with an empty build folder, at the Makefile's pinned thread counts, started at 23:07 on the machine that replaced main-full4's (15 cores, 48 GB). Commit 3d4beff changes nothing that a stage reads since 740c5b6, so this is the first build from empty of the partition derate. The continuous integration check of 3d4beff ran beside it, niced, from 23:08 to 00:10 (EXIT 0).
+
+==========================================  ==============  ===========================================
+stage                                       time            result
+==========================================  ==============  ===========================================
+partition, synthesis to tree step           23:07 to 23:36  
+partition global route                      23:36 to 23:53  
+partition detailed route (12 threads)       23:53 to 01:32  0 violations
+partition ECO, final stage and views        01:32 to 01:45  partition and views 2 h 38 min in all
+partition sign-off (4 threads, beside top)  01:45 to 02:11  **SIGNOFF PASS**, 27 checks
+top synthesis, floorplan, placement         01:45 to 02:02  
+top tree step                               02:02 to 02:13  
+top global route, repair and timing         02:14 to 03:52  246 overflowing edges, two chain buffers removed
+top detailed route (12 threads)             03:53 to ...    running when the session's hand-in began
+==========================================  ==============  ===========================================
+
+- ``dpa_partition`` gives **SIGNOFF PASS** with the figures of main-full2 to main-full4: setup +129.4 ps, hold +9.2 ps, 43.4 mW.
+- The top's global route repeats main-full3: 246 overflowing edges (the same total), the register tree 54.3 ps ahead so two buffers of the port's delay chain removed, setup +58.7 ps and hold +28.3 ps at SS, hold +10.0 ps at FF. Of its 1 h 38 min, ``repair_design`` on the global route's parasitics took 3,463 s on one thread (977 slew and 88 capacitance misses, 1,721 buffers on 872 nets), pin access 448 s, global routing 630 s and hold repair 447 s (118 hold buffers).
+- The top's detailed route was still running when the hand-in of this session began, and every run stops with the session. The build folder then holds every stage up to the top's global route, so a ``make signoff`` on the same folder resumes at the top's detailed route.
+
+From these stage times and main-full4's (detailed route 1 h 26 min, first ECO step 1 h 43 min, the second about as long), one ``make signoff`` from empty on this machine would need about 4 h 46 min to the top's detailed route and some 5 to 6 hours after it: roughly 10 to 11 hours, twice the five hours that the flow was planned for, and longer than a session. That is an estimate from stage times, not a measured wall time.
+
+Excerpts: ``runs/excerpts/main-full5-partition-signoff.txt`` (the partition's verdict) and ``main-full5-top-grt.txt`` (the top's timing at global route at SS and FF and the stage's repair lines).
