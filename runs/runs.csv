@@ -117,4 +117,4 @@ main-full4-route,68607fc (build of main-full3),dpa_top,"make signoff resumed on 
 main-full4-eco,68607fc (build of main-full3),dpa_top,"first ECO step, closing extraction",60.4,0,2.6,,0,,,"20:06 to 21:49 at 12 threads; repair_design found 514 slew and 10 capacitance misses, 1,240 buffers; 53 hold buffers; 33 slew and 0 capacitance misses after; hold is the worst of both corners; partitions' clock pins 150.7 to 163.6 ps SS, 111.1 to 122.2 ps FF (east pair late)"
 main-full4-ecohold,68607fc (build of main-full3),dpa_top,"second ECO step, cut off",,,,,,,,"first build of the partition derate (740c5b6): derate 0.91, 205 slew and capacitance buffers on 124 nets, 12 hold buffers; the machine was shut down in the step's detailed route at about 22:30 and the build folder was lost; no figure past the hold repair"
 main-full5-partition,3d4beff,dpa_partition,"make signoff from empty (replacement machine), partition part",129.4,0,9.2,0,0,6875.1,,"SIGNOFF PASS, 27 checks; 43.4 mW; partition and views 2 h 38 min (23:07 to 01:45), detailed route 1 h 39 min at 12 threads; sign-off 26 min at 4 threads"
-main-full5-grt,3d4beff,dpa_top,"make signoff from empty (replacement machine), top to global route",58.7,0,10.0,246,,,,"top 01:45 to 03:52 through global route; figures equal to main-full3 (hold +28.3 SS); repair_design on global-route parasitics 3,463 s on one thread; detailed route started 03:53"
+main-full5-grt,3d4beff,dpa_top,"make signoff from empty (replacement machine), top to global route",58.7,0,10.0,246,,,,"top 01:45 to 03:52 through global route; figures equal to main-full3 (hold +28.3 SS); repair_design on global-route parasitics 3,463 s on one thread; detailed route 03:53 to 04:53, stopped by hand in its third pass"

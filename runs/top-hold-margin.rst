@@ -1,5 +1,5 @@
 Top hold margin out of the partitions, a reroute of the nets over a limit, and runs main-full3 to main-full5
-===========================================================================================================
+============================================================================================================
 
 Run main-full2 left the top's electrical group open on 57 slew and 8 capacitance pins at SS. The 8 capacitance misses were HB4 hold buffers inserted by the second ECO step on scan links between ``u_merge.g_receive[3]``'s registers, and the worst slew pins were those links' scan inputs (``receive_word[41]``, ``[18]``, ``[48]``, ``[75]``, ``[109]``, ``[29]`` ``/SI``). That step inserted 18 hold buffers in main-full2 against 8 in main-full1, and the one change to it between the two runs was the 8 ps of hold uncertainty on the 624 top clock pins that partition outputs reach (record "Top clock across corners and hold out of the partitions"). This record reads the cause, gives the change, a trial that was dropped, and the build that was started on this machine.
 
@@ -91,12 +91,12 @@ partition sign-off (4 threads, beside top)  01:45 to 02:11  **SIGNOFF PASS**, 27
 top synthesis, floorplan, placement         01:45 to 02:02  
 top tree step                               02:02 to 02:13  
 top global route, repair and timing         02:14 to 03:52  246 overflowing edges, two chain buffers removed
-top detailed route (12 threads)             03:53 to ...    running when the session's hand-in began
+top detailed route (12 threads)             03:53 to 04:53  stopped by hand in its third pass
 ==========================================  ==============  ===========================================
 
 - ``dpa_partition`` gives **SIGNOFF PASS** with the figures of main-full2 to main-full4: setup +129.4 ps, hold +9.2 ps, 43.4 mW.
 - The top's global route repeats main-full3: 246 overflowing edges (the same total), the register tree 54.3 ps ahead so two buffers of the port's delay chain removed, setup +58.7 ps and hold +28.3 ps at SS, hold +10.0 ps at FF. Of its 1 h 38 min, ``repair_design`` on the global route's parasitics took 3,463 s on one thread (977 slew and 88 capacitance misses, 1,721 buffers on 872 nets), pin access 448 s, global routing 630 s and hold repair 447 s (118 hold buffers).
-- The top's detailed route was still running when the hand-in of this session began, and every run stops with the session. The build folder then holds every stage up to the top's global route, so a ``make signoff`` on the same folder resumes at the top's detailed route.
+- The top's detailed route was stopped by hand at 04:53, 60 minutes in, at 80% of its third pass (the second had ended with 4,994 violations, the third stood at 4,579), since the run could not end within the session and the integration check of the hand-in needed the cores. The build folder holds every stage up to the top's global route, so a ``make signoff`` on the same folder resumes at the top's detailed route.
 
 From these stage times and main-full4's (detailed route 1 h 26 min, first ECO step 1 h 43 min, the second about as long), one ``make signoff`` from empty on this machine would need about 4 h 46 min to the top's detailed route and some 5 to 6 hours after it: roughly 10 to 11 hours, twice the five hours that the flow was planned for, and longer than a session. That is an estimate from stage times, not a measured wall time.
 

@@ -84,7 +84,7 @@ Since main-full2 (record `runs/top-hold-margin.rst`):
 - Run main-full3, `make signoff` from an empty build folder on a replacement machine (started at da8c32c, moved to 740c5b6 during the top's global route), gave `dpa_partition` **SIGNOFF PASS** with main-full2's figures (setup +129.4 ps, hold +9.2 ps, 43.4 mW), but routes about two to three times slower than main-full2's machine (the partition's detailed route alone took 2 h 05 min at 12 threads), and was stopped by hand in the top's detailed routing, before its ECO, since it could not end within the session.
 - Routing only the nets still over a limit after the last ECO step was tried on the partition's routed database and dropped: the detailed router works through the whole block even for 30 nets.
 - Run main-full4 resumed main-full3's build folder at commit 68607fc with `make signoff` (the stamps kept the partition and the top up to global route; not a build from empty). `dpa_partition` gave **SIGNOFF PASS** again with the same figures. The top's detailed route took 1 h 26 min and the first ECO step 1 h 43 min, both at 12 threads with 0 router violations; the first step's extraction reads setup +60.4 ps, hold +2.6 ps, 33 slew and 0 capacitance misses. The second ECO step, the first build of commit 740c5b6, inserted 12 hold buffers (18 in main-full2). The machine was shut down during that step's detailed route, and the build folder was lost with it, so the second step's closing figures, the third step, the final stage and the top's sign-off never ran in main-full4. Record `runs/top-hold-margin.rst`, section "Run main-full4", which also gives the partitions' clock pin arrivals after the route and the first ECO step, and the surroundings of the DRT-1231 pin.
-- Run main-full5, `make signoff` from an empty build folder at commit 3d4beff on the next replacement machine (started 23:07), gave `dpa_partition` **SIGNOFF PASS** with the same figures (partition and views 2 h 38 min) and repeated main-full3's global route of the top (246 overflowing edges, setup +58.7 ps at SS, hold +28.3 ps at SS and +10.0 ps at FF). The top's detailed route started at 03:53 and was stopped before it ended, with the run, so the partition derate of commit 740c5b6 still has no figure past the second ECO step's hold repair. Record `runs/top-hold-margin.rst`, section "Run main-full5".
+- Run main-full5, `make signoff` from an empty build folder at commit 3d4beff on the next replacement machine (started 23:07), gave `dpa_partition` **SIGNOFF PASS** with the same figures (partition and views 2 h 38 min) and repeated main-full3's global route of the top (246 overflowing edges, setup +58.7 ps at SS, hold +28.3 ps at SS and +10.0 ps at FF). The top's detailed route started at 03:53 and was stopped by hand at 04:53, before it ended, with the run, so the partition derate of commit 740c5b6 still has no figure past the second ECO step's hold repair. Record `runs/top-hold-margin.rst`, section "Run main-full5".
 
 ## Open items
 
