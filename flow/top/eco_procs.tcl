@@ -223,17 +223,23 @@ proc free_pin_surroundings {pin distance} {
   return $freed
 }
 
-# TRUNK ARMS ON M6 AND M7
+# TRUNK ON M6 AND M7
 # The global router keeps a clock net to the clock layers, M6 and M7, only when no pin on it is a
 # register clock pin, and the partition's view makes its clk pin one. Each arm from a tap buffer to a
 # partition's clock pin is therefore routed as a signal: on the release run's database three of the four
 # arms ran along the strip over the partitions' north edge on M4, one of them 38 um on M2, while the
 # arm to u_part1 took M6 and M7. The arms' wire delay spread 23.6 to 39.1 ps at FF, which put u_part2's
 # clock pin 16.4 ps behind u_part1's and its registers at the late end of the skew at FF (run
-# release-1.0, trace in the run record "Clock trunk arms"). Before the router routes every net again,
-# each arm's guides are replaced by a path on M6 and M7: the tap's output pin from M1 up, a band of M6 and
-# M7 from the tap to the pin 13 cells of the routing grid high under the die's north edge, and the
-# pin's column on M5.
+# release-1.0, trace in the run record "Clock trunk arms"). The two branches from the port's drivers to
+# the tap buffers kept the global router's guides, one routing cell high, and in run main-full6 the
+# east branch's guides ran through the north strip, where the down-links' wires hold the M6 tracks:
+# after the first ECO step the branch left M6 three times (at x 436, 537 and 583 to 586 um, the last
+# time down to 2.5 um of M2), with 49 vias against the west branch's 31, and reached its taps 6.7 ps
+# later than the west branch at SS (record "Top hold margin out of the partitions", section "Run
+# main-full6"). Before the router routes every net again, the guides of each arm and each branch are
+# replaced by a path on the upper layers: the driver's output pin from M1 up, a band of M6 and M7 from
+# the driver to its farthest load 13 cells of the routing grid high under the die's north edge, and a
+# column at each load, on M5 and M6 for a partition's pin and from M1 up for a tap buffer's input.
 proc snap {value cell origin} {
   return [expr {$origin + (($value - $origin) / $cell) * $cell}]
 }
@@ -243,11 +249,13 @@ proc guide_trunk_arms {} {
   set tech [ord::get_db_tech]
   set die_top [[$block getDieArea] yMax]
   set arms 0
+  set branches 0
   foreach net [$block getNets] {
-    if {![string match clk_tap_* [$net getName]]} continue
+    set name [$net getName]
+    if {![string match clk_tap_* $name] && ![string match clk_trunk_* $name]} continue
     set old [$net getGuides]
     if {![llength $old]} {
-      error "trunk arms: $net has no guides from the global router"
+      error "trunk: $name has no guides from the global router"
     }
     # The routing grid's cell size and origin, from the router's own guides on this net.
     set cell 0
@@ -258,30 +266,27 @@ proc guide_trunk_arms {} {
       }
     }
     set origin_y [[[lindex $old 0] getBox] yMin]
+    set ox [[[lindex $old 0] getBox] xMin]
     set driver {}
-    set sink {}
+    set sinks {}
     foreach iterm [$net getITerms] {
       set box [$iterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
       if {[$iterm isOutputSignal]} {
         set driver [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       } else {
-        set sink [list $x $y]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend sinks [list $x $y [[[$iterm getInst] getMaster] isBlock]]
       }
     }
-    if {![llength $driver] || ![llength $sink]} {
-      error "trunk arms: [$net getName] lacks a driver or a sink"
+    if {![llength $driver] || ![llength $sinks]} {
+      error "trunk: $name lacks a driver or a load"
     }
-    set ox [[[lindex $old 0] getBox] xMin]
     lassign $driver dx_low dy_low dx_high dy_high
-    lassign $sink sx sy
     set dx0 [snap $dx_low $cell $ox]
     set dy0 [snap $dy_low $cell $origin_y]
     set dx1 [expr {[snap $dx_high $cell $ox] + $cell}]
     set dy1 [expr {[snap $dy_high $cell $origin_y] + $cell}]
-    set sx0 [snap $sx $cell $ox]
-    set sy0 [snap $sy $cell $origin_y]
     set band_low [expr {max(0, [snap $die_top $cell $origin_y] - 12 * $cell)}]
     set boxes {}
     # {layer via-layer box}: a guide on one layer, with the layer that its vias reach.
@@ -291,11 +296,33 @@ proc guide_trunk_arms {} {
     foreach layer {M5 M7} up {M6 M7} {
       lappend boxes [list $layer $up $dx0 [expr {min($dy0, $band_low)}] $dx1 $die_top]
     }
-    foreach layer {M6 M7} {
-      lappend boxes [list $layer $layer [expr {min($dx0, $sx0)}] $band_low [expr {max($dx1, $sx0 + $cell)}] $die_top]
+    # The band reaches from the driver to the farthest load; a column then rises from each load.
+    set band_x0 $dx0
+    set band_x1 $dx1
+    foreach sink $sinks {
+      set sx0 [snap [lindex $sink 0] $cell $ox]
+      set band_x0 [expr {min($band_x0, $sx0)}]
+      set band_x1 [expr {max($band_x1, $sx0 + $cell)}]
     }
-    foreach layer {M5 M6} up {M6 M6} {
-      lappend boxes [list $layer $up $sx0 [expr {min($sy0, $band_low)}] [expr {$sx0 + $cell}] $die_top]
+    foreach layer {M6 M7} {
+      lappend boxes [list $layer $layer $band_x0 $band_low $band_x1 $die_top]
+    }
+    foreach sink $sinks {
+      lassign $sink sx sy block_pin
+      set sx0 [snap $sx $cell $ox]
+      set sy0 [snap $sy $cell $origin_y]
+      if {$block_pin} {
+        foreach layer {M5 M6} up {M6 M6} {
+          lappend boxes [list $layer $up $sx0 [expr {min($sy0, $band_low)}] [expr {$sx0 + $cell}] $die_top]
+        }
+      } else {
+        foreach layer {M1 M2 M3 M4 M5 M6} up {M2 M3 M4 M5 M6 M7} {
+          lappend boxes [list $layer $up $sx0 $sy0 [expr {$sx0 + $cell}] [expr {$sy0 + $cell}]]
+        }
+        foreach layer {M5 M7} up {M6 M7} {
+          lappend boxes [list $layer $up $sx0 [expr {min($sy0, $band_low)}] [expr {$sx0 + $cell}] $die_top]
+        }
+      }
     }
     $net clearGuides
     foreach entry $boxes {
@@ -303,10 +330,14 @@ proc guide_trunk_arms {} {
       odb::dbGuide_create $net [$tech findLayer $layer] [$tech findLayer $up] \
         [odb::new_Rect $x0 $y0 $x1 [expr {min($y1, $die_top)}]] 0
     }
-    incr arms
+    if {[string match clk_tap_* $name]} {
+      incr arms
+    } else {
+      incr branches
+    }
   }
-  if {$arms != 4} {
-    error "trunk arms: expected 4 arm nets, found $arms"
+  if {$arms != 4 || $branches != 2} {
+    error "trunk: expected 4 arm nets and 2 branch nets, found $arms and $branches"
   }
-  puts "Trunk arms: guides of $arms arms replaced by M6 and M7"
+  puts "Trunk: guides of $arms arms and $branches branches replaced by M6 and M7"
 }
