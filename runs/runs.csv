@@ -118,3 +118,8 @@ main-full4-eco,68607fc (build of main-full3),dpa_top,"first ECO step, closing ex
 main-full4-ecohold,68607fc (build of main-full3),dpa_top,"second ECO step, cut off",,,,,,,,"first build of the partition derate (740c5b6): derate 0.91, 205 slew and capacitance buffers on 124 nets, 12 hold buffers; the machine was shut down in the step's detailed route at about 22:30 and the build folder was lost; no figure past the hold repair"
 main-full5-partition,3d4beff,dpa_partition,"make signoff from empty (replacement machine), partition part",129.4,0,9.2,0,0,6875.1,,"SIGNOFF PASS, 27 checks; 43.4 mW; partition and views 2 h 38 min (23:07 to 01:45), detailed route 1 h 39 min at 12 threads; sign-off 26 min at 4 threads"
 main-full5-grt,3d4beff,dpa_top,"make signoff from empty (replacement machine), top to global route",58.7,0,10.0,246,,,,"top 01:45 to 03:52 through global route; figures equal to main-full3 (hold +28.3 SS); repair_design on global-route parasitics 3,463 s on one thread; detailed route 03:53 to 04:53, stopped by hand in its third pass"
+main-full6-partition,e7adfa5 (build of main-full5),dpa_partition,"make signoff resumed on main-full5's build folder, partition sign-off",129.4,0,9.2,0,0,6875.1,,"SIGNOFF PASS, 27 checks; 43.4 mW; 06:10 to 06:46 at 4 threads beside the top"
+main-full6-route,e7adfa5 (build of main-full5),dpa_top,"top detailed route",,,,,0,,,"06:10 to 07:23 at 12 threads (router 4,336 s); 0 violations"
+main-full6-eco,e7adfa5 (build of main-full5),dpa_top,"first ECO step, closing extraction",27.7,0,2.6,,0,,,"07:23 to 08:53 at 12 threads; 1,198 buffers on 460 nets, 1 hold buffer; 55 slew and 1 capacitance misses after; east pair of partition clock pins 9.4 to 10.0 ps late at SS, made in the east trunk branch"
+main-full6-ecohold,e7adfa5 (build of main-full5),dpa_top,"second ECO step, closing extraction",66.9,0,6.1,,0,,,"08:53 to 10:05 at 12 threads; first complete build of the partition derate (740c5b6): 186 buffers on 120 nets, 8 hold buffers; 26 slew and 0 capacitance misses after"
+main-full6-signoff,e7adfa5 (build of main-full5),dpa_top,"top sign-off, flat timing and clock record",63.2,0,6.1,,0,5684.0,,"SIGNOFF FAIL on electrical only (24 slew pins at SS, worst 681 ps at wire8358/A; 0 capacitance pins, so the stale pending row failed); OPEN with the pending rows updated; hold +23.8 SS, +15.7 TT; 217.7 mW; flat timing and clock record pass (skew 66.2 SS, 89.0 FF; insertion 441.8 SS); own checks pass; make signoff 06:07 to 11:34"

@@ -21,15 +21,15 @@ dpa_top,bench_drain_cycles,22
 dpa_top,bench_probe_latency_after,19
 dpa_top,bench_probe_latency_before,28
 dpa_top,bench_run_cycles,7247
-dpa_top,cell_area_um2,5713.86
+dpa_top,cell_area_um2,5684.01
 dpa_top,core_area_um2,95100.5
 dpa_top,die_area_um2,97091.3
 dpa_top,excepted_endpoints,198
 dpa_top,exceptions,4
-dpa_top,hold_slack_ns,0.004046
+dpa_top,hold_slack_ns,0.00612
 dpa_top,period_ns,1.176
-dpa_top,power_mw,217.791
-dpa_top,setup_slack_ns,0.055791
+dpa_top,power_mw,217.742
+dpa_top,setup_slack_ns,0.063245
 dpa_top,synth_cells,24535
 dpa_top,timed_endpoints,29062
-dpa_top,wire_length_um,683687
+dpa_top,wire_length_um,674890

@@ -1,4 +1,4 @@
-Top hold margin out of the partitions, a reroute of the nets over a limit, and runs main-full3 to main-full5
+Top hold margin out of the partitions, a reroute of the nets over a limit, and runs main-full3 to main-full6
 ============================================================================================================
 
 Run main-full2 left the top's electrical group open on 57 slew and 8 capacitance pins at SS. The 8 capacitance misses were HB4 hold buffers inserted by the second ECO step on scan links between ``u_merge.g_receive[3]``'s registers, and the worst slew pins were those links' scan inputs (``receive_word[41]``, ``[18]``, ``[48]``, ``[75]``, ``[109]``, ``[29]`` ``/SI``). That step inserted 18 hold buffers in main-full2 against 8 in main-full1, and the one change to it between the two runs was the 8 ps of hold uncertainty on the 624 top clock pins that partition outputs reach (record "Top clock across corners and hold out of the partitions"). This record reads the cause, gives the change, a trial that was dropped, and the build that was started on this machine.
@@ -101,3 +101,51 @@ top detailed route (12 threads)             03:53 to 04:53  stopped by hand in i
 From these stage times and main-full4's (detailed route 1 h 26 min, first ECO step 1 h 43 min, the second about as long), one ``make signoff`` from empty on this machine would need about 4 h 46 min to the top's detailed route and some 5 to 6 hours after it: roughly 10 to 11 hours, twice the five hours that the flow was planned for, and longer than a session. That is an estimate from stage times, not a measured wall time.
 
 Excerpts: ``runs/excerpts/main-full5-partition-signoff.txt`` (the partition's verdict) and ``main-full5-top-grt.txt`` (the top's timing at global route at SS and FF and the stage's repair lines).
+
+Run main-full6: main-full5's build folder resumed
+-------------------------------------------------
+
+``make signoff`` as one command in main-full5's clone, pulled to commit e7adfa5 (which changes no file that a stage reads since 3d4beff), on the same machine and build folder, from 06:07 to 11:34 (5 h 27 min). The views rule runs every time; it wrote the partition's views again with the same content, so the top's stages up to global route were kept and the top resumed at its detailed route. This is the first build of commit 740c5b6 (the partitions' early derate in the second ECO step) through sign-off. It is not a build from empty.
+
+==========================================  ==============  ==========================================================
+stage                                       time            result
+==========================================  ==============  ==========================================================
+partition views (written again)             06:07 to 06:10
+partition sign-off (4 threads, beside top)  06:10 to 06:46  **SIGNOFF PASS**, 27 checks, the figures of main-full5
+top detailed route (12 threads)             06:10 to 07:23  0 violations (router 4,336 s)
+first ECO step (12 threads)                 07:23 to 08:53  0 violations; setup +27.7 ps, hold +2.6 ps, 55 slew, 1 cap
+second ECO step (12 threads)                08:53 to 10:05  0 violations; setup +66.9 ps, hold +6.1 ps, 26 slew, 0 cap
+third ECO step and final stage              10:05 to 10:13  32 drivers swapped, 24 pins left over the slew limit
+top sign-off (8 threads) and own checks     10:13 to 11:05  SIGNOFF FAIL on electrical only (below)
+flat timing and clock record                11:05 to 11:34  both pass at SS and FF, both modes
+==========================================  ==============  ==========================================================
+
+- ``dpa_partition``: **SIGNOFF PASS**, setup +129.4 ps, hold +9.2 ps, 43.4 mW.
+- ``dpa_top``: **SIGNOFF FAIL**, 27 groups pass and electrical fails. Slack passes every mode and corner: setup +63.2 ps at SS, hold +23.8 ps at SS, +15.7 ps at TT and +6.1 ps at FF. No pin is over the capacitance limit at any corner (8 in main-full2), so the pending capacitance row matched nothing and the check asked for its removal. 24 pins are over the slew limit at SS and 14 at TT and FF, worst 681 ps at ``wire8358/A`` (57 in main-full2). 217.7 mW, IR drop 2.09%, gatesim 24 of 24, DRC and LVS pass.
+- With the capacitance row taken out of ``signoff/pending`` and the slew row rewritten for these pins, ``signoff run signoff/dpa_top.toml --only lock,slack,electrical -j 4`` on the same build (clone of main at 1cd2b58 with that file) reads electrical OPEN and slack PASS, so ``make signoff`` on this build now gives SIGNOFF OPEN at the top.
+- The second step's derate inserted 8 hold buffers; the top's hold buffers are 5.27% of its cell area (5.46% in main-full2).
+- Flat timing passes in both modes at SS and FF: func setup +74.4 ps at SS, hold +17.9 ps at SS and +6.1 ps at FF.
+- Clock record: insertion 441.8 ps at SS and 316.4 ps at FF, skew 66.2 ps at SS and **89.0 ps at FF**, both passing. The partitions' clock pins read 132.6 to 140.6 ps at SS and 102.8 to 109.6 ps at FF in context, the east pair about 7 to 8 ps behind the west.
+- Own checks pass: scan shift of all 69 chains (0 mismatches in 51,583 bits and 1,469,248 flop values), the scan-input proofs, the four-state reset check, the targets and the clock gate spread (67.2 um).
+- Slew pins (``signoff/pending``): three of the worst four (``wire8358``, ``wire8330``, ``wire8360``) and ``wire7801`` stand in the centre of the top at x 385 to 401 um, 29 to 60 um from their drivers, where the router takes wires far from the straight line; ``wire9083``, ``wire9087``, ``wire9089`` and ``wire9099`` (361 to 536 ps) stand in the channel between ``u_part0`` and ``u_part1`` at the ends of links over ``u_part1`` whose repeaters are 160 to 167 um apart. Read with a short script on the final database (positions of each pin's cell and its driver), not committed.
+
+Wall time. With main-full5's 4 h 46 min up to the top's global route, one ``make signoff`` from empty on this machine comes to about 10 h 13 min (an estimate from two runs' stage times, not one measured run). The top's three whole-top detailed routes took 1 h 13 min, 1 h 30 min and 1 h 12 min here.
+
+Trunk. ``flow/top/trials/clock_pins.tcl``, extended in this run to print the arrival at each trunk buffer's input and output, each trunk net's wire by layer and its vias, and every segment of a trunk net off M6 and M7; one corner a session, on the route stage's database with the first ECO step's opening extraction (``5_eco_before.spef``) and on the first ECO step's database with its closing extraction. Rise arrivals in ps:
+
+=====================================  ======  ======  ======  ======  =======  =======  =======  =======
+database, corner                       part0   part1   part2   part3   tap W A  tap E A  tap W Y  tap E Y
+=====================================  ======  ======  ======  ======  =======  =======  =======  =======
+route stage, SS                        171.1   179.0   173.5   164.1   91.6     88.6     142.7    138.1
+route stage, FF                        131.1   139.8   135.1   125.1   72.7     69.9     102.7    99.2
+first ECO step, SS                     149.5   149.8   159.5   158.5   87.1     93.8     137.1    146.3
+first ECO step, FF                     110.1   110.4   118.7   117.6   68.4     75.0     97.9     105.7
+=====================================  ======  ======  ======  ======  =======  =======  =======  =======
+
+The two branch drivers at the port read the same (42.7 ps at their outputs at SS in both databases). After the route stage the inner arms ran 52 and 55 um on M2 and came out 9 to 10 ps slower than the outer arms on M4. After the first ECO step all four arms run 76 to 78 um on M6 with 8 vias each and take 12.1 to 13.2 ps at SS, so the arms are balanced, and the east pair's lateness (9.4 to 10.0 ps at SS) is made before the taps: the east branch reaches its taps 6.7 ps after the west branch at SS, and the tap buffers add 2.5 ps more on its slower edge. The west branch runs on M6 and M7 from the port to its taps (213.9 um of M6, 31 vias). The east branch (212.6 um of M6, 49 vias) leaves M6 three times along the north strip: to M4 at x 436 and 537 um, and at x 583 to 586 um down to 2.5 um of M2, all at y 128.7 to 129.6 um. The global router's guides for each branch are one routing cell high and run along that strip, where the down-links' wires (``dn_data[*]``, ``dn_bytes[*]``) hold M6 tracks at the same heights (read from the first ECO step's database). The branches, unlike the arms, had kept those guides in each ECO step.
+
+Fix (commit 1cd2b58): ``guide_trunk_arms`` in ``flow/top/eco_procs.tcl`` now gives the two branches the arms' guides as well: the driver's pin from M1 up, a band of M6 and M7 13 routing cells high under the north edge from the driver to the farthest tap, and a column from M1 up at each tap. The guides were checked on the first ECO step's database of this run (the arms' guides come out as before); the change has not been through a build.
+
+Global route repair. The 1,681 repeaters that ``repair_design`` put in at the top's global route in main-full5 (this run's database) were traced to the cells that drive their nets on ``5_1_grt.odb``: 1,086 on nets of top registers (``u_merge.out_data`` 396, ``u_distributor.g_dealer`` 276, ``u_merge.g_receive`` 209, ``u_merge.skid_data`` 102, ``u_ingress.tail_data`` 88), 256 behind AOI21 gates and the rest behind buffers and other logic. The same command at placement took 20 s for 842 slew misses; at global route it took 3,463 s for 977. Why each repair there costs so much more was not traced.
+
+Excerpts: ``runs/excerpts/main-full6-*`` (worst setup and hold paths of both levels, the top's slew list, the clock record at SS and FF, flat timing of the functional mode), cut by ``scripts/report_excerpts.sh``; it stopped at the hand-off clock report, because ``make handoff`` was not run on this build, and the two flat timing excerpts were then cut with the script's own commands. The layout pictures in ``doc/images`` come from ``make pictures`` on this build.

@@ -2,11 +2,11 @@
 
 Ampthill-DPA is the raw-data parse and decode engine of an analytics accelerator, in ASAP7 at 850 MHz (1176 ps at SS, 0.63 V, 100 C). Host data arrives as 512-bit beats, is staged in two input SRAMs and dealt in 128-bit segments to four copies of one hardened partition. Each partition runs six lanes, and each lane interleaves two streams (CSV, JSON or compressed blocks) through a two-cycle transition loop on its own 256x64 table SRAM, retiring one state transition per cycle. Field chunks come back packed in 128-bit words and leave through two output SRAMs as 512-bit beats. At 8-bit symbols the engine takes 24 bytes per cycle (20.4 GB/s).
 
-**Neither release 1.0 nor main is signed off.** In release 1.0, `dpa_partition` gives SIGNOFF PASS, and `dpa_top` gives SIGNOFF FAIL at release (SIGNOFF OPEN in `make signoff`) on one group, electrical: 35 data pins over the 320 ps slew limit at SS. The project's clock record misses skew at FF (109.3 ps against 100 ps). Every other check passes. Main's last complete build (run main-full2, one `make signoff` from an empty build folder, section "Main after release 1.0") passes the top's hold, flat timing and the clock record at both corners, and leaves the top's electrical group open: 57 pins over the slew limit and 8 over the capacitance limit at SS. The open items are listed below and in `signoff/pending`.
+**Neither release 1.0 nor main is signed off.** In release 1.0, `dpa_partition` gives SIGNOFF PASS, and `dpa_top` gives SIGNOFF FAIL at release (SIGNOFF OPEN in `make signoff`) on one group, electrical: 35 data pins over the 320 ps slew limit at SS. The project's clock record misses skew at FF (109.3 ps against 100 ps). Every other check passes. Main's last complete build (run main-full6, one `make signoff` that resumed main-full5's build folder after the top's global route, section "Main after release 1.0") gives `dpa_partition` SIGNOFF PASS, passes the top's slack at every corner, flat timing and the clock record at both corners and the project's own checks, and leaves the top's electrical group open on 24 pins over the slew limit at SS (no capacitance miss). The open items are listed below and in `signoff/pending`.
 
 ![Top level after routing](doc/images/dpa_top.png)
 
-The top level of main after detailed routing, the three ECO steps and the final stage (run main-full2): `u_part0` to `u_part3` in blue, the staging SRAMs in the centre, logic cells in green, flops in yellow, buffers and link repeaters in pink. The top's flops and clock gates stay in the centre, each gate beside its registers, and the channels and edges hold repeaters, port buffers and the trunk's taps.
+The top level of main after detailed routing, the three ECO steps and the final stage (run main-full6): `u_part0` to `u_part3` in blue, the staging SRAMs in the centre, logic cells in green, flops in yellow, buffers and link repeaters in pink. The top's flops and clock gates stay in the centre, each gate beside its registers, and the channels and edges hold repeaters, port buffers and the trunk's taps.
 
 ## Status
 
@@ -54,7 +54,7 @@ The release notes are in `doc/release.rst`. Short excerpts of the release run's 
 
 ## Main after release 1.0
 
-Main's figures come from run main-full2 (record `runs/top-clock-corners.rst`, rows in `runs/runs.csv`, figures in `runs/signoff.csv`): `make signoff` as one command in a clean clone with an empty build folder at the Makefile's pinned thread counts, 5 h 21 min of wall time (04:17 to 09:38), ending with EXIT 2 on the top's sign-off. It started at commit af7daf3, and the clone was moved forward to commits 83d892d, db11838 and f28fabd while it ran, each before the first stage that reads the files it changes (top tree step, global route and ECO scripts only). The design and flow are those of f28fabd; the commits after it change only records, docs, pictures and `signoff/pending`. `make handoff` and `make pictures` then ran on the same build.
+Main's figures come from run main-full6 (below). The last build from an empty folder that reached sign-off is run main-full2 (record `runs/top-clock-corners.rst`, rows in `runs/runs.csv`, figures in `runs/signoff.csv`): `make signoff` as one command in a clean clone with an empty build folder at the Makefile's pinned thread counts, 5 h 21 min of wall time (04:17 to 09:38), ending with EXIT 2 on the top's sign-off. It started at commit af7daf3, and the clone was moved forward to commits 83d892d, db11838 and f28fabd while it ran, each before the first stage that reads the files it changes (top tree step, global route and ECO scripts only). The design and flow are those of f28fabd; the commits after it change only records, docs, pictures and `signoff/pending`. `make handoff` and `make pictures` then ran on the same build.
 
 Changes since `v1.0`:
 
@@ -65,7 +65,7 @@ Changes since `v1.0`:
 - A clock pin over the first ECO step's clock slew target is driven by a copy of its net's driver, fed from the driver's input, instead of a buffer in front of it, which had made `u_merge.g_receive[2]`'s registers the design's latest clock pins.
 - The second ECO step's hold repair puts 8 ps more hold uncertainty on the 624 top clock pins that partition outputs reach (the link that missed in main-full1 read 6.1 ps better at the top than in flat timing).
 
-Figures of main-full2:
+Figures of main-full2 (before commit 740c5b6):
 
 - `dpa_partition`: **SIGNOFF PASS** (27 checks). Setup +129.4 ps at SS, hold +9.2 ps at FF, 43.4 mW.
 - `dpa_top`: **SIGNOFF FAIL** in the run. Slack failed only because the pending hold row no longer matched a miss; with the row removed, `signoff run --only lock,slack,electrical` on the same build passes slack and leaves electrical open on its rows, so `make signoff` at main now reads SIGNOFF OPEN.
@@ -85,18 +85,24 @@ Since main-full2 (record `runs/top-hold-margin.rst`):
 - Routing only the nets still over a limit after the last ECO step was tried on the partition's routed database and dropped: the detailed router works through the whole block even for 30 nets.
 - Run main-full4 resumed main-full3's build folder at commit 68607fc with `make signoff` (the stamps kept the partition and the top up to global route; not a build from empty). `dpa_partition` gave **SIGNOFF PASS** again with the same figures. The top's detailed route took 1 h 26 min and the first ECO step 1 h 43 min, both at 12 threads with 0 router violations; the first step's extraction reads setup +60.4 ps, hold +2.6 ps, 33 slew and 0 capacitance misses. The second ECO step, the first build of commit 740c5b6, inserted 12 hold buffers (18 in main-full2). The machine was shut down during that step's detailed route, and the build folder was lost with it, so the second step's closing figures, the third step, the final stage and the top's sign-off never ran in main-full4. Record `runs/top-hold-margin.rst`, section "Run main-full4", which also gives the partitions' clock pin arrivals after the route and the first ECO step, and the surroundings of the DRT-1231 pin.
 - Run main-full5, `make signoff` from an empty build folder at commit 3d4beff on the next replacement machine (started 23:07), gave `dpa_partition` **SIGNOFF PASS** with the same figures (partition and views 2 h 38 min) and repeated main-full3's global route of the top (246 overflowing edges, setup +58.7 ps at SS, hold +28.3 ps at SS and +10.0 ps at FF). The top's detailed route started at 03:53 and was stopped by hand at 04:53, before it ended, with the run, so the partition derate of commit 740c5b6 still has no figure past the second ECO step's hold repair. Record `runs/top-hold-margin.rst`, section "Run main-full5".
+- Run main-full6 resumed main-full5's build folder with `make signoff` at commit e7adfa5 (no stage input changed since 3d4beff; the views were written again with the same content, so the top's stages up to global route were kept), from 06:07 to 11:34, 5 h 27 min. It is the first build of commit 740c5b6 through sign-off, and main's current figures (record `runs/top-hold-margin.rst`, section "Run main-full6"; rows in `runs/runs.csv`; figures in `runs/signoff.csv`; excerpts `runs/excerpts/main-full6-*`):
+  - `dpa_partition`: **SIGNOFF PASS** (27 checks), setup +129.4 ps, hold +9.2 ps, 43.4 mW.
+  - `dpa_top`: **SIGNOFF FAIL** in the run, on electrical alone: 24 pins over the slew limit at SS (14 at TT and FF), worst 681 ps at `wire8358/A`, and no pin over the capacitance limit, so the capacitance row of `signoff/pending` matched nothing. With that row removed and the slew row rewritten, `signoff run --only lock,slack,electrical` on the same build reads electrical OPEN and slack PASS, so `make signoff` at main reads SIGNOFF OPEN. Slack passes every mode and corner: setup +63.2 ps at SS, hold +23.8 ps at SS, +15.7 ps at TT and +6.1 ps at FF. The other 27 groups pass: 217.7 mW, IR drop 2.09%, DRC, LVS, gatesim 24 of 24.
+  - Flat timing passes in both modes at SS and FF: setup +74.4 ps at SS, hold +17.9 ps at SS and +6.1 ps at FF.
+  - Clock record: insertion 441.8 ps at SS and 316.4 ps at FF; skew 66.2 ps at SS and **89.0 ps at FF**, both passing. The partitions' clock pins read 132.6 to 140.6 ps at SS, the east pair about 7 to 8 ps behind the west.
+  - Own checks pass: scan shift of all 69 chains (0 mismatches), the scan-input proofs, the four-state reset check, the targets (top hold buffers 5.27%, SLVT 8.6%, channels 11.79 um) and the clock gate spread (67.2 um).
+  - The trunk trial on this run's databases finds the east pair's lateness in the east trunk branch, which leaves M6 three times along the north strip (one drop to 2.5 um of M2) and reaches its taps 6.7 ps after the west branch at SS; the arms themselves are balanced. Commit 1cd2b58 gives the two branches the arms' M6 and M7 guides in each ECO step; **it has not been through a build**.
 
 ## Open items
 
-- Electrical at the top (two rows in `signoff/pending`): 57 slew pins and 8 capacitance pins at SS in main-full2 (47 slew pins in main-full1, 35 in release 1.0).
-  - They are the ends of wires that the router took far from the straight line in the centre of the top and along the partitions' north edge: link repeaters' and hold buffers' inputs, and scan links between `u_merge.g_receive[3]`'s registers. The 8 capacitance misses are hold buffers on those scan links, each 8 to 14 um from its load on a net of 25 to 36 fF.
+- Electrical at the top (one row in `signoff/pending`): 24 slew pins at SS in main-full6 (57 in main-full2, 35 in release 1.0), all but two at repeater inputs. The capacitance misses of main-full2 are gone with commit 740c5b6.
+  - Four stand in the centre of the top, at the ends of wires that the router took far from the straight line; four stand in the channel between `u_part0` and `u_part1`, at the ends of links over `u_part1` whose repeaters are 160 to 167 um apart.
   - Each of the top ECO's two steps routes every signal net again and lays new detours; a step that routed only its changed nets did not converge in the north strip (run main-full1), and no repair follows the last route.
-  - The misses need routing room in the centre and along the north strip (floorplan), not another repair round. The 8 capacitance misses, and the slew of the scan inputs behind them, came from hold buffers that the second ECO step's uncertainty on the receiving clock pins called for on scan links; commit 740c5b6 takes that cause away, untried in a build.
-- The FF skew margin is 9.9 ps; part of it is the 9 ps by which `u_part2`'s and `u_part3`'s clock pins trail the others after the ECO's routes (2.3 ps in main-full1). In main-full4 the east pair trails by 11 to 13 ps after the first ECO step, and the inner pair by about 10 ps after the route stage; which part of the arms makes it is not read.
+  - The misses need routing room in the centre (floorplan) and a repeater pitch on the links over the partitions that their routed wire bears, not another repair round.
+- The FF skew margin is 11.0 ps in main-full6 (9.9 ps in main-full2); part of it is the 7 to 8 ps by which `u_part2`'s and `u_part3`'s clock pins trail the others. Run main-full6 traced it to the east trunk branch's drops off M6 in the north strip (the arms are balanced); the fix, commit 1cd2b58, is untried in a build.
 - The DRT-1231 pin (`u_assign.g_entry[59].entry_code[3]$_DFF_P_/SE`, a full-width M2 bar in a packed cluster north of the staging SRAMs) stops only routes of the changed nets, which no step runs; why it has no access point there is not traced.
-- The second ECO step's new hold margin (commit 740c5b6) has been built only up to its hold repair (run main-full4, cut off by the machine's shutdown); its effect on the capacitance misses is not measured.
-- On the machines of runs main-full3 to main-full5 one `make signoff` from an empty build folder takes longer than a working period: 4 h 46 min to the top's detailed route in main-full5, and by the stage times of main-full4 some 5 to 6 hours after it, about 10 to 11 hours in all, against the 5 h 21 min of main-full2 and the plan's five hours (an estimate from stage times, not a measured wall time). Of the top's global-route stage, `repair_design` alone took 58 minutes on one thread.
-- The top is therefore not signed off, and no single `make signoff` has yet given SIGNOFF PASS at both levels.
+- On the machines of runs main-full3 to main-full6 one `make signoff` from an empty build folder takes longer than a working period: 4 h 46 min to the top's detailed route in main-full5 and 5 h 27 min from there in main-full6, about 10 h 13 min in all, against the 5 h 21 min of main-full2 and the plan's five hours (an estimate from two runs' stage times, not one measured wall time). The top's three whole-top detailed routes took 1 h 13 min to 1 h 30 min each. Of the top's global-route stage, `repair_design` alone took 58 minutes on one thread; its 1,681 long-wire repeaters sit mostly on nets of the top's own registers (`u_merge.out_data`, `u_distributor.g_dealer`, `u_merge.g_receive`), and why each repair there costs so much more than at placement (20 s for 842 misses) was not traced.
+- The top is therefore not signed off (SIGNOFF OPEN on slew), and no single `make signoff` has yet given SIGNOFF PASS at both levels.
 
 The project's own open items and the sign-off checks that still fail are listed in `signoff/pending`.
 
