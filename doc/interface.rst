@@ -62,7 +62,7 @@ The first cycle in which ``in_ready`` is high after reset is a normal cycle, and
 Input stream
 ------------
 
-A beat is taken when ``in_valid`` and ``in_ready`` are both high at a rising edge of ``clk``. Because ``in_ready`` is a register, it cannot react to the beat offered in the same cycle. A beat that cannot proceed is therefore taken first, then waits at the head of the input, and ``in_ready`` stays low for all beats behind it. Two conditions cause this:
+A beat is taken when ``in_valid`` and ``in_ready`` are both high at a rising edge of ``clk``. Because ``in_ready`` is a register, it cannot react to the beat offered in the same cycle. A beat that cannot proceed is therefore taken first and waits at the head of the input. Up to two beats behind it are still taken and wait behind it, and ``in_ready`` is then low until the beat at the head proceeds. Two conditions cause this:
 
 * a data beat whose slot still holds a staged beat, until that entry has been read out to the lane
 * a configuration beat for a partition whose configuration queue (four beats) is full, until a queued beat moves on
@@ -87,7 +87,7 @@ Each data beat is staged at the top in the entry of its slot and dealt to the la
 Slot flags
 ~~~~~~~~~~
 
-``in_slot_free[s]`` is high while the slot of host stream s can take another beat. A host that sends each stream's beats only while its bit is high, keeping host rule 4, never waits on another stream's slot. The bit falls only in the third cycle after a beat is taken, so the host ignores it for two cycles.
+``in_slot_free[s]`` is high while the slot of host stream s can take another beat. A host that sends each stream's beats only while its bit is high, keeping host rule 4, never waits on another stream's slot. The bit falls only in the third cycle after a beat is taken, so the host ignores it for two cycles. The bit of a host stream without a valid assignment is low.
 
 For example, when a beat of stream 5 is taken in cycle 100, the host ignores ``in_slot_free[5]`` in cycles 101 and 102. From cycle 103 the bit is low until the slot can take another beat, and the next beat of stream 5 is offered once it is high again.
 
@@ -109,6 +109,8 @@ bits     field           meaning
 24:22    ``state``       start only, the initial state of the slot
 63:25    reserved        written as 0
 =======  ==============  ================================================================
+
+A beat that names lane 6 or 7 has no effect, and an assign beat that names one writes its entry as not valid.
 
 ==============  =====  ===================================================================  ==============================
 kind            value  action                                                               applied when
@@ -154,7 +156,7 @@ bits     table entry field    meaning
 63:32    ``operand``          literal, dictionary word or register number
 =======  ===================  =====================================================
 
-A slot in state S takes its symbol X as the next ``size`` + 1 bits of the stream, least significant bit first. Stream bit b is bit (b mod 8) of byte b / 8, so an 8-bit symbol at a byte boundary is that byte. The entry at (``base`` of S + X) mod 256 matches when it is valid and its ``check`` equals S. On a match the slot goes to ``next`` with the entry's action and operand, and otherwise to ``default_next`` with ``default_action`` and operand 0. The pointer then advances by the symbol size unless the state peeks. When the stream's last segment is buffered and fewer bits remain than the next state's symbol size, the stream ends and the remaining bits are dropped.
+A slot in state S takes its symbol X as the next ``size`` + 1 bits of the stream, least significant bit first. Stream bit b is bit (b mod 8) of byte b / 8, so an 8-bit symbol at a byte boundary is that byte. The entry at (``base`` of S + X) mod 256 matches when it is valid and its ``check`` equals S. On a match the slot goes to ``next`` with the entry's action and operand, and otherwise to ``default_next`` with ``default_action`` and operand 0. The pointer then advances by the symbol size unless the state peeks. Peek states that lead back to one another without a consuming state between them never end the stream, and only reset stops such a slot. When the stream's last segment is buffered and fewer bits remain than the next state's symbol size, the stream ends and the remaining bits are dropped.
 
 Each slot builds chunks of up to six positions, a position being a data byte or a field-end marker.
 
@@ -272,11 +274,11 @@ The table gives the outcome wherever two requests meet on one address or resourc
    * - input SRAM write against dealer reads
      - The write goes first. The four dealers share each input SRAM by round robin.
    * - data beat for a slot whose staging entry is full
-     - The beat waits at the head of the input and ``in_ready`` stays low for all streams until the entry is free.
+     - The beat waits at the head of the input. Once two beats wait behind it, ``in_ready`` is low for all streams until the entry is free.
    * - configuration beat for a partition whose queue is full
-     - As for a full staging entry, ``in_ready`` stays low for all streams until a queued beat moves on.
+     - The beat waits at the head of the input. Once two beats wait behind it, ``in_ready`` is low for all streams until a queued beat moves on.
    * - data beat for an unassigned stream, or reserved ``in_dest``
-     - The beat is taken and discarded. It does not wait and does not hold ``in_ready`` low.
+     - The beat is taken and discarded, and it never holds the head of the input.
    * - assign beat against data beats of the same host stream
      - Data beats taken before the assign keep their old slot, and those after it go to the new one. A stream is reassigned only while it does not run.
    * - output FIFO write against read

@@ -129,7 +129,7 @@ A host that sends a stream's beats only while its bit of ``in_slot_free`` is hig
 Staging and dealing
 -------------------
 
-The top stages each data beat in the two input SRAMs at address k, the beat's slot index: bits 255:0 in input SRAM 0 and bits 511:256 in input SRAM 1, both written in one cycle. A slot's staging entry is full from that write until its last segment has been read out. A data beat whose slot entry is full waits at the head of the input, with ``in_ready`` low.
+The top stages each data beat in the two input SRAMs at address k, the beat's slot index: bits 255:0 in input SRAM 0 and bits 511:256 in input SRAM 1, both written in one cycle. A slot's staging entry is full from that write until its last segment has been read out. A data beat whose slot entry is full waits at the head of the input, and ``in_ready`` falls once two beats wait behind it.
 
 Configuration beats for partition p are queued at input SRAM addresses 2 x ``LANES`` x 4 + 4p to 2 x ``LANES`` x 4 + 4p + 3. An assign beat is applied at the top and never queued.
 
@@ -188,7 +188,7 @@ bits     field           meaning
 Transition
 ~~~~~~~~~~
 
-A slot in state S with bit pointer P takes its symbol X as the ``size`` + 1 stream bits from P upward. Stream bit b is bit (b mod 8) of byte b / 8, so symbols are read least significant bit first, and an 8-bit symbol at a byte boundary is that byte. The entry is read at address (``base``\ (S) + X) mod 256. It matches when it is valid and its ``check`` equals S. The transition then goes to ``next`` with the entry's action and operand, otherwise to ``default_next``\ (S) with ``default_action``\ (S) and operand 0. Unless the state peeks, P advances by the symbol size.
+A slot in state S with bit pointer P takes its symbol X as the ``size`` + 1 stream bits from P upward. Stream bit b is bit (b mod 8) of byte b / 8, so symbols are read least significant bit first, and an 8-bit symbol at a byte boundary is that byte. The entry is read at address (``base``\ (S) + X) mod 256. It matches when it is valid and its ``check`` equals S. The transition then goes to ``next`` with the entry's action and operand, otherwise to ``default_next``\ (S) with ``default_action``\ (S) and operand 0. Unless the state peeks, P advances by the symbol size. Peek states that lead back to one another without a consuming state between them never end the stream, and only reset stops such a slot.
 
 The loop takes two cycles. In the first, the SRAM reads the entry at the slot's registered address, and the window of eight stream bits at the advanced pointer is selected. In the second, the entry is checked, the next state's descriptor gives its base and size, and the masked window is added to the base to form the next registered address.
 
