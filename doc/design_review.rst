@@ -79,7 +79,7 @@ Plan cases
 Cases from the requirements
 ---------------------------
 
-A later reading of the plan against the requirements found five more cases, and the top's gate-level simulation a sixth. The fix column gives the way the design answers each of them.
+A later reading of the plan against the requirements found five more cases, and the top's gate-level simulation a sixth. The fix column gives the way the design answers each of them. Cases S17 to S19 were found after the RTL freeze by tests at the ports of ``dpa_top`` against the interface.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +170,8 @@ A later reading of the plan against the requirements found five more cases, and 
      - medium
      - The second ECO step's hold repair put 8 ps more hold uncertainty on the 624 top clock pins that partition outputs reach. Run main-full2: every link passes flat hold, the closest by 18.8 ps at SS and 19.1 ps at FF; but that uncertainty also covers the scan links ending at those registers, and took 207 more endpoints under the repair margin on the tree stage's database of run main-full3, 207 of them scan inputs (record "Top hold margin out of the partitions"), whose hold buffers ended over the capacitance limit in main-full2. Since commit 740c5b6 the margin is an early derate on the partitions' own arcs, lowered until every endpoint that a partition output reaches loses 8 ps (0.91 there; 14 more endpoints, no scan input). Not yet through a build.
      - Flat timing at SS and FF, groups "hold out of" each partition, and the slack group of the top's sign-off.
+   * - S17
+     - A reset of one cycle (``rst_n`` low at one edge only) reset the top at edge 2 and the partitions at edge 3, so the top, running again from cycle 2, took the partitions' pre-reset pin registers at edge 3. A ``dn_credit`` pulse took a segment credit counter from 3 to 0, a ``dn_config_credit`` pulse the configuration credits from 2 to 3, and a stale ``up_valid`` word became a beat of the new epoch. ``in_ready`` and ``out_valid`` were high in cycle 2, stale chunks left the output, and the engine could hang until the next reset. A reset of two or more cycles hid it.
+     - high
+     - The top's units are held in reset while stage 2 or stage 3 is asserted, which also closes the host ports, so the top and the partitions leave reset at the same edge for any reset length (RTL change after the freeze, for this reason).
+     - ``reset_mid`` run, twelve one-cycle resets with chunks flowing from all four partitions, then traffic with output stalls.

@@ -41,7 +41,7 @@ mode        ``clk``     ``scan_en``  use
 Reset
 -----
 
-``rst_n`` is sampled at the rising edge of ``clk``. The top registers it twice (stages 1 and 2) and each partition once more (stage 3). The top's logic is reset by stage 2 and the partitions' by stage 3. We number cycles from the edge that first samples ``rst_n`` low (edge 0, followed by cycle 0) and from the edge that first samples it high again (edge r).
+``rst_n`` is sampled at the rising edge of ``clk``. The top registers it twice (stages 1 and 2) and each partition once more (stage 3). The partitions' logic is reset by stage 3, and the top's while stage 2 or stage 3 is asserted, so that both leave reset at the same edge. We number cycles from the edge that first samples ``rst_n`` low (edge 0, followed by cycle 0) and from the edge that first samples it high again (edge r).
 
 ===========  ==================================  ===============================================
 cycle        reset stages                        ``in_ready`` and ``out_valid``
@@ -50,10 +50,12 @@ cycle        reset stages                        ``in_ready`` and ``out_valid``
 1            stage 2 asserted, top in reset      low
 2            stage 3 asserted, partitions reset  low
 r            stage 1 released                    low
-r + 1        stage 2 released, top runs          low
-r + 2        stage 3 released, partitions run    low
+r + 1        stage 2 released                    low
+r + 2        stage 3 released, all logic runs    low
 r + 3                                            can be high, and this is a normal cycle
 ===========  ==================================  ===============================================
+
+The table holds for a reset of any length from one cycle (r = 1).
 
 Reset discards all data in flight, including a beat taken at the end of cycle 0. Results that have not been taken at the output by the end of cycle 0 are lost with it. Reset clears the assignment table, the state descriptors, the lane registers, every credit counter, queue and FIFO, and the lane slots, so every slot is idle afterwards. The table SRAM contents are kept.
 

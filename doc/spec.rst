@@ -35,7 +35,7 @@ constant              value  meaning
 Clock, reset and modes
 ----------------------
 
-There is one clock, ``clk``, entering at the middle of the north edge, and no asynchronous domain, so the design needs no synchronizer. ``rst_n`` is synchronous and active low. The top registers it twice (stages 1 and 2), and every partition registers its copy once more (stage 3). The top's logic is reset by stage 2 and the partitions' by stage 3.
+There is one clock, ``clk``, entering at the middle of the north edge, and no asynchronous domain, so the design needs no synchronizer. ``rst_n`` is synchronous and active low. The top registers it twice (stages 1 and 2), and every partition registers its copy once more (stage 3). The partitions' logic is reset by stage 3, and the top's while stage 2 or stage 3 is asserted, so that both leave reset at the same edge, whatever the length of the reset.
 
 * ``in_ready`` and ``out_valid`` are cleared in the cycle after stage 1 is asserted, and stay low until the cycle after stage 3 is released. No port accepts or offers a transfer while the logic behind it is in reset.
 * Reset discards all data in flight and clears the assignment table, the state descriptors, the lane registers, every credit counter, queue and FIFO, and the lane slots. The table SRAM contents are not cleared.

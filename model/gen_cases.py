@@ -383,7 +383,10 @@ class Case:
     def stall(self, after, cycles, dep=None):
         self.add(STALL, deps=[dep], arg=cycles, arg2=after)
 
+    # An expect line holds the epoch in four bits.
     def reset(self, after, cycles, dep=None):
+        if self.epoch == 15:
+            raise ValueError("a case holds at most 16 epochs")
         junk = self.rng.getrandbits(512)
         self.add(RESET, data=junk, keep=(1 << 64) - 1, dest=RESERVED_DEST, deps=[dep], arg=cycles, arg2=after)
         self.engine.reset()
@@ -544,6 +547,12 @@ class Case:
 
 def all_lanes():
     return [(partition, lane) for lane in range(m.LANES) for partition in range(m.PARTITIONS)]
+
+
+def append_program():
+    program = Program("append")
+    program.state(0, 0x00, 8, default_action=m.APPEND)
+    return program
 
 
 def case_workload():
@@ -727,7 +736,7 @@ def case_config_wait():
 
 def case_reset_mid():
     case = Case("reset_mid", 505)
-    case.setup(watchdog=8000)
+    case.setup(watchdog=16000)
     csv = csv_program("csv")
     decoder = decoder_program()
     wide = wide_program()
@@ -772,6 +781,45 @@ def case_reset_mid():
                 data = random_data(case.rng, 500)
             work.append(case.stream_steps(stream, data))
     case.interleave(work)
+
+    # One-cycle resets, each while one stream on every partition sends chunks out. The first clear
+    # after each is the beat held through reset.
+    case.quiesce()
+    append = append_program()
+    for _ in range(12):
+        lanes = [(partition, case.rng.randrange(m.LANES)) for partition in range(m.PARTITIONS)]
+        streams = case.rng.sample(range(m.HOST_STREAMS), m.PARTITIONS)
+        begin = len(case.items)
+        for partition, lane in lanes:
+            case.load(partition, lane, append)
+        work = []
+        for (partition, lane), stream in zip(lanes, streams):
+            slot = m.slot_index(partition, lane, case.rng.randrange(2))
+            case.assign(stream, slot)
+            case.start(slot, 0)
+            work.append(case.stream_steps(stream, random_data(case.rng, case.rng.randint(600, 900))))
+        case.interleave(work)
+        beats = [i for i, item in enumerate(case.items[begin:], begin)
+                 if item["kind"] == BEAT and item["dest"] == streams[0]]
+        case.reset(after=case.rng.randint(0, 60), cycles=1, dep=beats[3])
+
+    # traffic with output stalls after the last reset
+    begin = len(case.items)
+    lanes = [(0, 4), (1, 0), (2, 5), (3, 2)]
+    for partition, lane in lanes:
+        case.load(partition, lane, csv)
+    work = []
+    for partition, lane in lanes:
+        for slot in (0, 1):
+            index = m.slot_index(partition, lane, slot)
+            case.assign(index, index)
+            case.start(index, 0)
+            work.append(case.stream_steps(index, csv_data(case.rng, 900)))
+    case.interleave(work)
+    first = m.slot_index(*lanes[0], 0)
+    beats = [i for i, item in enumerate(case.items[begin:], begin) if item["kind"] == BEAT and item["dest"] == first]
+    case.stall(after=100, cycles=150, dep=beats[2])
+    case.stall(after=50, cycles=80, dep=beats[9])
     return case
 
 

@@ -7,7 +7,7 @@ module dpa_ingress
   input  logic                              clk,
   input  logic                              rst_n,
   input  logic                              port_reset_n,   // reset stage 1
-  input  logic                              port_enable,    // reset stage 3 released
+  input  logic                              port_enable,    // reset stages 2 and 3 released
   input  logic                              scan_en,
 
   // HOST INPUT

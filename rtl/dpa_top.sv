@@ -29,16 +29,18 @@ module dpa_top
   localparam int LANES = 6;   // the partition's default
 
   // RESET STAGES
-  // Stage 2 resets the top level and goes on to the partitions, which register it once more.
-  // The copy of stage 3 held here keeps the host ports closed until the partitions run.
+  // Stage 2 goes on to the partitions, which register it once more as their stage 3. The top's
+  // units stay in reset while stage 2 or stage 3 is low, so that after a reset of one cycle they
+  // ignore the partitions' pin registers until the partitions have been reset too. The same term
+  // keeps the host ports closed.
   logic reset_stage1_n;
   logic reset_stage2_n;
-  logic reset_stage3_n;
+  logic reset_top_n;      // stages 2 and 3 released
 
   always_ff @(posedge clk) begin
     reset_stage1_n <= rst_n;
     reset_stage2_n <= reset_stage1_n;
-    reset_stage3_n <= reset_stage2_n;
+    reset_top_n <= reset_stage1_n && reset_stage2_n;
   end
 
   // ASSIGNMENT TABLE
@@ -49,7 +51,7 @@ module dpa_top
 
   dpa_assign u_assign (
     .clk(clk),
-    .rst_n(reset_stage2_n),
+    .rst_n(reset_top_n),
     .scan_en(scan_en),
     .assign_write(assign_write),
     .assign_stream(assign_stream),
@@ -72,9 +74,9 @@ module dpa_top
     .LANES(LANES)
   ) u_ingress (
     .clk(clk),
-    .rst_n(reset_stage2_n),
+    .rst_n(reset_top_n),
     .port_reset_n(reset_stage1_n),
-    .port_enable(reset_stage3_n),
+    .port_enable(reset_top_n),
     .scan_en(scan_en),
     .in_valid(in_valid),
     .in_ready(in_ready),
@@ -119,7 +121,7 @@ module dpa_top
     .LANES(LANES)
   ) u_distributor (
     .clk(clk),
-    .rst_n(reset_stage2_n),
+    .rst_n(reset_top_n),
     .scan_en(scan_en),
     .stage_write(stage_write),
     .config_write(config_write),
@@ -258,9 +260,9 @@ module dpa_top
 
   dpa_merge u_merge (
     .clk(clk),
-    .rst_n(reset_stage2_n),
+    .rst_n(reset_top_n),
     .port_reset_n(reset_stage1_n),
-    .port_enable(reset_stage3_n),
+    .port_enable(reset_top_n),
     .scan_en(scan_en),
     .up_valid(up_valid),
     .up_data(up_data),
@@ -335,7 +337,7 @@ module dpa_top
     latency_cycle++;
 
     // Reset
-    if (!(rst_n && reset_stage1_n && reset_stage2_n && reset_stage3_n)) begin
+    if (!(rst_n && reset_stage1_n && reset_stage2_n && reset_top_n)) begin
       for (int partition = 0; partition < PARTITIONS; partition++) begin
         words_discarded += fill_cycle[partition].size();
         fill_cycle[partition].delete();

@@ -8,7 +8,7 @@ module dpa_tb;
   localparam int LANE_TOTAL = LANE_COUNT * PARTITIONS;
   localparam int MAX_ITEMS = 4096;
   localparam int MAX_CHUNKS = 32768;
-  localparam int EPOCHS = 4;
+  localparam int EPOCHS = 16;
   localparam int CHANNELS = 66;
   localparam int MAX_ERRORS = 20;
   localparam int IDLE_FOR_QUIESCE = 16;
