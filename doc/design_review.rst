@@ -175,3 +175,8 @@ A later reading of the plan against the requirements found five more cases, and 
      - high
      - The top's units are held in reset while stage 2 or stage 3 is asserted, which also closes the host ports, so the top and the partitions leave reset at the same edge for any reset length (RTL change after the freeze, for this reason).
      - ``reset_mid`` run, twelve one-cycle resets with chunks flowing from all four partitions, then traffic with output stalls.
+   * - S18
+     - 48 streams started together, with full beats sent as soon as ``in_slot_free`` allows, settled at one beat per slot every 140 cycles, 21.9 bytes a cycle. A dealer held one read request, tied at its pick to one input SRAM, and picked again only after it was issued, so it idled while its SRAM was busy with a write or another dealer's read even when the other SRAM was free. With the streams aligned, the 48 writes came as one burst every 140 cycles and the pattern kept itself.
+     - high
+     - Each dealer holds a read request for each input SRAM, picked by round robin among the ready halves kept there, and takes a grant from one SRAM at a time. The SRAM that arbitrates first alternates every cycle (RTL change after the freeze, for this reason).
+     - ``workload`` run, whose figure comes from 48 aligned streams of 32 full beats and fails below 24 bytes a cycle.

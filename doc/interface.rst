@@ -274,7 +274,7 @@ The table gives the outcome wherever two requests meet on one address or resourc
    * - data segments and configuration transfers on one down-link
      - The interleaving is free. Data segments are not held behind configuration, and configuration keeps its arrival order.
    * - input SRAM write against dealer reads
-     - The write goes first. The four dealers share each input SRAM by round robin.
+     - The write goes first. Each dealer holds a read request for each input SRAM, and the four dealers share each SRAM by round robin, a dealer taking one of the two at a time.
    * - data beat for a slot whose staging entry is full
      - The beat waits at the head of the input. Once two beats wait behind it, ``in_ready`` is low for all streams until the entry is free.
    * - configuration beat for a partition whose queue is full

@@ -133,7 +133,7 @@ The top stages each data beat in the two input SRAMs at address k, the beat's sl
 
 Configuration beats for partition p are queued at input SRAM addresses 2 x ``LANES`` x 4 + 4p to 2 x ``LANES`` x 4 + 4p + 3. An assign beat is applied at the top and never queued.
 
-Each partition has one dealer. It reads one half-beat (two segments) of one slot per SRAM read, and sends segments on its down-link at up to one a cycle. It reads a slot's half only when it holds as many segment credits for that slot as the half has segments to send. The partition holds three segments per slot and returns a credit for each freed segment, so the third segment covers the refill round trip. Input SRAM writes have priority over reads, and the dealers share each SRAM by round robin.
+Each partition has one dealer. It reads one half-beat (two segments) of one slot per SRAM read, and sends segments on its down-link at up to one a cycle. It reads a slot's half only when it holds as many segment credits for that slot as the half has segments to send. The partition holds three segments per slot and returns a credit for each freed segment, so the third segment covers the refill round trip. The dealer holds one read request for each input SRAM, so that a busy SRAM never idles it while the other has a ready half, and it has one read in flight at a time. Input SRAM writes have priority over reads, and the dealers share each SRAM by round robin.
 
 Configuration for partition p travels on its down-link in arrival order, in four transfers a beat (words 0 and 1 in the first, 6 and 7 in the last), under two credits of its own.
 

@@ -367,9 +367,10 @@ class Case:
             raise ValueError("setup comes first")
         self.add(SETUP, data=data)
 
-    # The rate is measured from the slot's chunk number skip of the current epoch onwards.
-    def slot_info(self, slot, milli_bytes_per_cycle, skip=0):
-        self.add(SLOT_INFO, data=skip, arg=slot, arg2=milli_bytes_per_cycle)
+    # The rate is measured over span chunks (0 for the rest of the epoch) from the slot's chunk
+    # number skip of the current epoch. The last stretch of a case gives its figure.
+    def slot_info(self, slot, milli_bytes_per_cycle, skip=0, span=0, stretch=0):
+        self.add(SLOT_INFO, data=skip | span << 32 | stretch << 64, arg=slot, arg2=milli_bytes_per_cycle)
 
     def chunks_so_far(self, slot):
         return sum(1 for epoch, index, _, _ in self.expected if epoch == self.epoch and index == slot)
@@ -557,10 +558,8 @@ def append_program():
 
 def case_workload():
     case = Case("workload", 101)
-    case.setup(checks=CHECK_FIGURE | CHECK_RATE, watchdog=9000, warmup=300, window=3000)
+    case.setup(checks=CHECK_FIGURE | CHECK_RATE, watchdog=16000, warmup=300, window=3000)
     program = csv_program("csv")
-    for slot in range(m.SLOTS):
-        case.slot_info(slot, 500)
 
     # clears first, so the 256-cycle clears of all lanes overlap
     for partition, lane in all_lanes():
@@ -573,6 +572,21 @@ def case_workload():
 
     data = [csv_data(case.rng, 2600) for _ in range(m.SLOTS)]
     case.interleave([case.stream_steps(slot, data[slot]) for slot in range(m.SLOTS)])
+    csv_chunks = [case.chunks_so_far(slot) for slot in range(m.SLOTS)]
+    for slot in range(m.SLOTS):
+        case.slot_info(slot, 500, span=csv_chunks[slot], stretch=0)
+
+    # Aligned streams of equal length give the figure. The data waits until the clears have run
+    # and every start is applied, so the first beats of all 48 streams go in back to back.
+    for partition, lane in all_lanes():
+        case.clear(partition, lane)
+    for partition, lane in all_lanes():
+        case.load(partition, lane, append_program(), clear=False)
+    for slot in range(m.SLOTS):
+        case.start(slot, 0)
+        case.slot_info(slot, 500, skip=csv_chunks[slot], stretch=1)
+    case.quiesce(minimum=300)
+    case.interleave([case.stream_steps(slot, random_data(case.rng, 32 * 64)) for slot in range(m.SLOTS)])
     return case
 
 

@@ -6,9 +6,10 @@ module dpa_tb;
   localparam int LANE_COUNT = 6;
   localparam int SLOT_COUNT = 2 * LANE_COUNT * PARTITIONS;
   localparam int LANE_TOTAL = LANE_COUNT * PARTITIONS;
-  localparam int MAX_ITEMS = 4096;
-  localparam int MAX_CHUNKS = 32768;
+  localparam int MAX_ITEMS = 8192;
+  localparam int MAX_CHUNKS = 65536;
   localparam int EPOCHS = 16;
+  localparam int STRETCHES = 2;
   localparam int CHANNELS = 66;
   localparam int MAX_ERRORS = 20;
   localparam int IDLE_FOR_QUIESCE = 16;
@@ -120,8 +121,9 @@ module dpa_tb;
   int drain_limit;
   int tail_cycles;
   int ready_share;
-  int slot_rate [SLOT_COUNT];     // expected rate in milli-bytes a cycle, 0 when unchecked
-  int slot_skip [SLOT_COUNT];     // chunks of the epoch before the measured stream
+  int slot_rate [STRETCHES][SLOT_COUNT];   // expected rate in milli-bytes a cycle, 0 when unchecked
+  int slot_skip [STRETCHES][SLOT_COUNT];   // chunks of the epoch before the measured stretch
+  int slot_span [STRETCHES][SLOT_COUNT];   // chunks measured, 0 for the rest of the epoch
 
   // EXPECTED CHUNKS
   logic [63:0] expect_chunk [MAX_CHUNKS];
@@ -226,6 +228,7 @@ module dpa_tb;
     int channel_tail [CHANNELS];
     int channel;
     int slot;
+    int stretch;
     int epoch_index;
     logic [111:0] word;
 
@@ -269,9 +272,12 @@ module dpa_tb;
       channel_head[c] = -1;
       channel_tail[c] = -1;
     end
-    for (int s = 0; s < SLOT_COUNT; s++) begin
-      slot_rate[s] = 0;
-      slot_skip[s] = 0;
+    for (int r = 0; r < STRETCHES; r++) begin
+      for (int s = 0; s < SLOT_COUNT; s++) begin
+        slot_rate[r][s] = 0;
+        slot_skip[r][s] = 0;
+        slot_span[r][s] = 0;
+      end
     end
     event_count = 0;
     last_barrier = -1;
@@ -311,10 +317,15 @@ module dpa_tb;
           item_state[i] = DONE;
         end
         ITEM_SLOT_INFO: begin
-          if (item_arg[i] >= 0 && item_arg[i] < SLOT_COUNT) begin
-            slot_rate[item_arg[i]] = item_arg2[i];
-            slot_skip[item_arg[i]] = item_word[i][31:0];
+          slot = item_arg[i];
+          stretch = int'(item_word[i][95:64]);
+          if (slot < 0 || slot >= SLOT_COUNT || stretch >= STRETCHES) begin
+            $display("BENCH FAIL bad rate item %0d", i);
+            return 1'b0;
           end
+          slot_rate[stretch][slot] = item_arg2[i];
+          slot_skip[stretch][slot] = item_word[i][31:0];
+          slot_span[stretch][slot] = item_word[i][63:32];
           item_state[i] = DONE;
         end
         default: begin
@@ -895,7 +906,18 @@ module dpa_tb;
   int points;
   int widest_gap;
 
-  function automatic real slot_slope(input int slot, input int from_cycle, input int to_cycle);
+  function automatic int stretch_first(input int stretch, input int slot);
+    return slot_first[epoch][slot] + slot_skip[stretch][slot];
+  endfunction
+
+  function automatic int stretch_total(input int stretch, input int slot);
+    if (slot_span[stretch][slot] > 0) begin
+      return slot_span[stretch][slot];
+    end
+    return slot_total[epoch][slot] - slot_skip[stretch][slot];
+  endfunction
+
+  function automatic real slot_slope(input int stretch, input int slot, input int from_cycle, input int to_cycle);
     int first;
     int total;
     int previous;
@@ -904,8 +926,8 @@ module dpa_tb;
     real numerator;
     real denominator;
     real dt;
-    first = slot_first[epoch][slot] + slot_skip[slot];
-    total = slot_total[epoch][slot] - slot_skip[slot];
+    first = stretch_first(stretch, slot);
+    total = stretch_total(stretch, slot);
     points = 0;
     mean_time = 0.0;
     mean_bytes = 0.0;
@@ -939,7 +961,18 @@ module dpa_tb;
     return denominator > 0.0 ? numerator / denominator : 0.0;
   endfunction
 
-  function automatic void check_rates();
+  function automatic bit stretch_used(input int stretch);
+    for (int s = 0; s < SLOT_COUNT; s++) begin
+      if (slot_rate[stretch][s] > 0) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // The last stretch that a case measures gives the figure. With CHECK_FIGURE its sum must reach
+  // the sum of the expected rates, to two decimals, as the figure is printed.
+  function automatic void check_rates(input int stretch, input bit figure);
     int window_start;
     int window_end;
     int first;
@@ -948,16 +981,19 @@ module dpa_tb;
     real rate;
     real lowest;
     real sum;
+    real expected;
 
     // common window
     window_start = 0;
     window_end = 32'h7FFFFFFF;
+    expected = 0.0;
     for (int s = 0; s < SLOT_COUNT; s++) begin
-      if (slot_rate[s] > 0) begin
-        first = slot_first[epoch][s] + slot_skip[s];
-        total = slot_total[epoch][s] - slot_skip[s];
+      if (slot_rate[stretch][s] > 0) begin
+        first = stretch_first(stretch, s);
+        total = stretch_total(stretch, s);
+        expected += slot_rate[stretch][s] / 1000.0;
         if (total < 2 || arrival[first] < 0 || arrival[first + total - 1] < 0) begin
-          fail($sformatf("slot %0d has no arrivals to measure", s));
+          fail($sformatf("stretch %0d: slot %0d has no arrivals to measure", stretch, s));
           return;
         end
         if (arrival[first] + warmup > window_start) begin
@@ -972,41 +1008,45 @@ module dpa_tb;
     // every slot over the common window
     if ((checks & (CHECK_FIGURE | CHECK_SHARE)) != 0) begin
       if (window_end - window_start < window_limit) begin
-        fail($sformatf("steady window of %0d cycles is shorter than %0d", window_end - window_start, window_limit));
+        fail($sformatf("stretch %0d: steady window of %0d cycles is shorter than %0d", stretch, window_end - window_start, window_limit));
         return;
       end
       sum = 0.0;
       lowest = 1.0;
       slowest = 0;
       for (int s = 0; s < SLOT_COUNT; s++) begin
-        if (slot_rate[s] > 0) begin
-          rate = slot_slope(s, window_start, window_end);
+        if (slot_rate[stretch][s] > 0) begin
+          rate = slot_slope(stretch, s, window_start, window_end);
           sum += rate;
           if (rate < lowest) begin
             lowest = rate;
             slowest = s;
           end
-          if ((checks & CHECK_SHARE) != 0 && (points < 8 || rate * 1000.0 < 0.98 * slot_rate[s])) begin
+          if ((checks & CHECK_SHARE) != 0 && (points < 8 || rate * 1000.0 < 0.98 * slot_rate[stretch][s])) begin
             fail($sformatf("slot %0d consumed %.4f bytes a cycle in the steady window, expected %.3f",
-                           s, rate, slot_rate[s] / 1000.0));
+                           s, rate, slot_rate[stretch][s] / 1000.0));
           end
         end
       end
-      $display("steady window from cycle %0d to %0d, slowest slot %0d at %.4f bytes a cycle",
-               window_start, window_end, slowest, lowest);
-      if ((checks & CHECK_FIGURE) != 0) begin
+      $display("stretch %0d: steady window from cycle %0d to %0d, slowest slot %0d at %.4f bytes a cycle, %.4f in all",
+               stretch, window_start, window_end, slowest, lowest, sum);
+      if ((checks & CHECK_FIGURE) != 0 && figure) begin
         $display("FIGURE bytes_per_cycle %.2f", sum);
+        if ($rtoi(sum * 100.0 + 0.5) < $rtoi(expected * 100.0 + 0.5)) begin
+          fail($sformatf("engine consumed %.2f bytes a cycle in the steady window, expected %.2f", sum, expected));
+        end
       end
     end
 
-    // every slot over its own stream
+    // every slot over its own stretch
     for (int s = 0; s < SLOT_COUNT; s++) begin
-      if (slot_rate[s] > 0) begin
-        first = slot_first[epoch][s] + slot_skip[s];
-        total = slot_total[epoch][s] - slot_skip[s];
-        rate = slot_slope(s, arrival[first] + warmup, arrival[first + total - 1] - warmup);
-        if (points < 8 || rate * 1000.0 < 0.98 * slot_rate[s]) begin
-          fail($sformatf("slot %0d consumed %.4f bytes a cycle over %0d chunks, expected %.3f", s, rate, points, slot_rate[s] / 1000.0));
+      if (slot_rate[stretch][s] > 0) begin
+        first = stretch_first(stretch, s);
+        total = stretch_total(stretch, s);
+        rate = slot_slope(stretch, s, arrival[first] + warmup, arrival[first + total - 1] - warmup);
+        if (points < 8 || rate * 1000.0 < 0.98 * slot_rate[stretch][s]) begin
+          fail($sformatf("slot %0d consumed %.4f bytes a cycle over %0d chunks, expected %.3f", s, rate, points,
+                         slot_rate[stretch][s] / 1000.0));
         end
         if (widest_gap > gap_limit) begin
           fail($sformatf("slot %0d went %0d cycles without a chunk", s, widest_gap));
@@ -1018,6 +1058,7 @@ module dpa_tb;
   // END OF RUN
   function automatic void finish_run();
     int index;
+    int last_stretch;
     for (int s = 0; s < SLOT_COUNT; s++) begin
       if (slot_seen[epoch][s] != slot_total[epoch][s]) begin
         index = slot_first[epoch][s] + slot_seen[epoch][s];
@@ -1037,7 +1078,20 @@ module dpa_tb;
       fail("probe stream never ended");
     end
     if ((checks & CHECK_RATE) != 0 && errors == 0) begin
-      check_rates();
+      last_stretch = -1;
+      for (int r = 0; r < STRETCHES; r++) begin
+        if (stretch_used(r)) begin
+          last_stretch = r;
+        end
+      end
+      if (last_stretch < 0) begin
+        fail("rate check without a measured slot");
+      end
+      for (int r = 0; r <= last_stretch; r++) begin
+        if (stretch_used(r)) begin
+          check_rates(r, r == last_stretch);
+        end
+      end
     end
     $display("%0d input beats, %0d output beats, %0d chunks checked", beats_in, beats_out, epoch_seen[epoch]);
     $display("%0d paced beats offered in the first cycle rule 4 allows", earliest_offers);
