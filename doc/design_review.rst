@@ -180,3 +180,8 @@ A later reading of the plan against the requirements found five more cases, and 
      - high
      - Each dealer holds a read request for each input SRAM, picked by round robin among the ready halves kept there, and takes a grant from one SRAM at a time. The SRAM that arbitrates first alternates every cycle (RTL change after the freeze, for this reason).
      - ``workload`` run, whose figure comes from 48 aligned streams of 32 full beats and fails below 24 bytes a cycle.
+   * - S19
+     - ``in_slot_free`` cleared only the bit of the stream that sent a data beat still in the input, marked the slot's other streams busy only once the beat was written to staging, and saw an assign beat only when it was applied at the head. A beat that waited behind one that could not proceed left the other streams of its slot with their bits high for 28 cycles, and a host that followed them had its beat wait at the head, so ``in_ready`` fell for every stream.
+     - medium
+     - A data beat in the port, head or tail register clears the bit of every stream assigned to its slot, and an assign beat there the bit of the stream it names. Host rule 4 now counts any data beat for the stream's slot and an assign of the stream (RTL change after the freeze, for this reason).
+     - ``two_programs`` run, two streams sharing a slot and an assign taken behind a waiting beat, then a host that follows the bits with ``in_ready`` checked.

@@ -89,9 +89,9 @@ Each data beat is staged at the top in the entry of its slot and dealt to the la
 Slot flags
 ~~~~~~~~~~
 
-``in_slot_free[s]`` is high while the slot of host stream s can take another beat. A host that sends each stream's beats only while its bit is high, keeping host rule 4, never waits on another stream's slot. The bit falls only in the third cycle after a beat is taken, so the host ignores it for two cycles. The bit of a host stream without a valid assignment is low.
+``in_slot_free[s]`` is high while the slot of host stream s can take another beat. A host that sends each stream's beats only while its bit is high, keeping host rule 4, never waits on another stream's slot. A data beat lowers the bits of every host stream assigned to its slot, and an assign beat the bit of the stream it names, while the beat waits in the input as well as afterwards. The bits fall only in the third cycle after the beat is taken, so the host ignores them for two cycles. The bit of a host stream without a valid assignment is low.
 
-For example, when a beat of stream 5 is taken in cycle 100, the host ignores ``in_slot_free[5]`` in cycles 101 and 102. From cycle 103 the bit is low until the slot can take another beat, and the next beat of stream 5 is offered once it is high again.
+For example, when a beat of stream 5 is taken in cycle 100, the host ignores ``in_slot_free[5]`` in cycles 101 and 102, and so the bit of every other stream assigned to the same slot. From cycle 103 the bits are low until the slot can take another beat, and the next beat of stream 5 is offered once its bit is high again.
 
 Configuration beats
 ~~~~~~~~~~~~~~~~~~~
@@ -214,7 +214,7 @@ The host must keep these rules, which carry the numbers used in the Ampthill-DPA
 #. A start beat for a slot is sent before the first data beat of its stream.
 #. A table, descriptor, register or clear beat for a lane is sent only after the ``in_last`` beats of the streams running on both of its slots. A start beat is sent only after the ``in_last`` beat of the slot's previous stream.
 #. When a new program is loaded, every table entry that the program does not write must have been cleared by a clear beat sent ahead of it, because an entry left by an earlier program or from power-up passes the check.
-#. After a data beat of host stream s is taken in cycle t, the host ignores ``in_slot_free[s]`` in cycles t+1 and t+2. From cycle t+3 the bit is low until the slot can take another beat.
+#. After a data beat for the slot of host stream s, whichever host stream sends it, or an assign beat of s, is taken in cycle t, the host ignores ``in_slot_free[s]`` in cycles t+1 and t+2. From cycle t+3 the bit is low while the slot cannot take another beat.
 
 The formats above bind the host as well. ``in_keep`` is a prefix, every beat but a stream's last carries 64 bytes, reserved header and entry bits are written as 0, and the assignment of a stream stays fixed while the stream runs, from its start to the end of its data.
 

@@ -122,7 +122,7 @@ The host must keep these rules, which the testbench asserts:
 #. A start beat for a slot is sent before the first data beat of its stream.
 #. A table, descriptor, register or clear beat for a lane is sent only after the ``in_last`` beats of the streams running on both of its slots. A start beat is sent only after the ``in_last`` beat of the slot's previous stream.
 #. After a new program is loaded, every table entry that the program does not write has been cleared (clear beat first), since an entry left from an earlier program, or from power-up, passes the check.
-#. After a data beat of host stream s is taken in cycle t, the host ignores ``in_slot_free[s]`` in cycles t+1 and t+2. From cycle t+3 the bit is low until the slot can take another beat.
+#. After a data beat for the slot of host stream s, whichever host stream sends it, or an assign beat of s, is taken in cycle t, the host ignores ``in_slot_free[s]`` in cycles t+1 and t+2. From cycle t+3 the bit is low while the slot cannot take another beat.
 
 A host that sends a stream's beats only while its bit of ``in_slot_free`` is high (rule 4 included) never waits on another stream's slot. ``in_ready`` still falls while the configuration queue of the partition at the head of the input is full.
 

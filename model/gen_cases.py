@@ -19,6 +19,8 @@ RESET = 3
 STALL = 4
 SETUP = 5
 SLOT_INFO = 6
+FLAG_WATCH = 7
+ARM = 8
 END = 15
 
 # ITEM FLAGS
@@ -372,11 +374,20 @@ class Case:
     def slot_info(self, slot, milli_bytes_per_cycle, skip=0, span=0, stretch=0):
         self.add(SLOT_INFO, data=skip | span << 32 | stretch << 64, arg=slot, arg2=milli_bytes_per_cycle)
 
+    # in_slot_free[stream] must be low from three cycles after item after is taken until cycles
+    # after item anchor is taken.
+    def watch_flag(self, stream, after, anchor, cycles):
+        self.add(FLAG_WATCH, dest=stream, deps=[after, anchor], arg=cycles)
+
     def chunks_so_far(self, slot):
         return sum(1 for epoch, index, _, _ in self.expected if epoch == self.epoch and index == slot)
 
     def delay(self, cycles):
         self.add(DELAY, flags=BARRIER, arg=cycles)
+
+    # Setup checks that apply from here on.
+    def arm(self, checks):
+        self.add(ARM, flags=BARRIER, arg=checks)
 
     def quiesce(self, minimum=32):
         self.add(QUIESCE, flags=BARRIER, arg=self.completed, arg2=minimum)
@@ -659,6 +670,40 @@ def case_two_programs():
     case.data_beat(streams[held], data[64:128], True, flags=0)
     case.assign(60, moved)
     case.data_beat(60, csv_data(case.rng, 40, separator=b"\t", quote=b"'")[:40], True, flags=0)
+
+    # Streams 10 and 11 share slot 0.0.0, and stream 12 moves onto stream 20's slot 0.1.0. The last
+    # beat of stream 20 waits at the head while its first beat drains, at 8-bit symbols for at least
+    # the 32 cycles of one segment, and the last beat of stream 10 and the assign of stream 12 are
+    # taken behind it. The flags of 11 and 12 must stay low through that wait. Streams 11 and 12
+    # then start and follow their flags, next to streams on the other partitions, and in_ready must
+    # not fall under any of their beats.
+    shared = m.slot_index(0, 0, 0)
+    busy = m.slot_index(0, 1, 0)
+    others = [slot for (partition, lane), _, _, _ in lanes[1:] for slot in
+              (m.slot_index(partition, lane, 0), m.slot_index(partition, lane, 1))]
+    case.quiesce()
+    case.arm(CHECK_IN_READY)
+    case.load(0, 1, csv)
+    for stream, slot in ((10, shared), (11, shared), (12, m.slot_index(0, 2, 0)), (20, busy)):
+        case.assign(stream, slot)
+    case.start(shared, 0)
+    case.start(busy, 0)
+    for slot in others:
+        case.start(slot, 0)
+    case.quiesce(minimum=300)
+    data = csv_data(case.rng, 128)
+    first = case.data_beat(20, data[:64], False, flags=0)
+    case.data_beat(20, data[64:128], True, flags=0)
+    last = case.data_beat(10, csv_data(case.rng, 30)[:30], True, flags=0)
+    moved = case.assign(12, busy)
+    case.watch_flag(11, last, first, 32)
+    case.watch_flag(12, moved, first, 32)
+    case.start(shared, 0)
+    case.start(busy, 4)
+    work = [case.stream_steps(11, csv_data(case.rng, 180)), case.stream_steps(12, random_data(case.rng, 150))]
+    for slot in others:
+        work.append(case.stream_steps(streams[slot], csv_data(case.rng, 600)))
+    case.interleave(work)
     return case
 
 

@@ -328,7 +328,7 @@ module dpa_ingress
   logic [5:0]              written_code;
   logic [HOST_STREAMS-1:0] stream_busy;
   logic [HOST_STREAMS-1:0] assign_valid;
-  logic [HOST_STREAMS-1:0] arriving;
+  logic [HOST_STREAMS-1:0] arriving;      // slot has a data beat in the input, or stream an assign beat
 
   // Drained slots take their turns by round robin from the one chosen last.
   always_comb begin
@@ -402,9 +402,28 @@ module dpa_ingress
     end
   end
 
-  assign arriving = stream_select(port_valid && !port_dest[6], port_dest[5:0])
-                  | stream_select(head_valid && head_class == BEAT_DATA, head_stream)
-                  | stream_select(tail_valid && tail_class == BEAT_DATA, tail_stream);
+  // A beat still in the input closes the flags of every stream of its slot, and an assign beat
+  // the flag of the stream it names, because the table and the busy flags see them only at the head.
+  logic port_data_beat;
+  logic tail_data_beat;
+
+  assign port_data_beat = port_valid && port_class == BEAT_DATA && port_entry[6];
+  assign tail_data_beat = tail_valid && tail_class == BEAT_DATA && tail_entry_now[6];
+
+  always_comb begin
+    for (int stream = 0; stream < HOST_STREAMS; stream++) begin
+      arriving[stream] = (port_data_beat && assign_entries[stream][5:0] == port_entry[5:0])
+                      || (tail_data_beat && assign_entries[stream][5:0] == tail_entry_now[5:0])
+                      || (head_data_beat && assign_entries[stream][5:0] == head_entry[5:0]);
+    end
+    arriving = arriving
+             | stream_select(port_valid && !port_dest[6], port_dest[5:0])
+             | stream_select(head_valid && head_class == BEAT_DATA, head_stream)
+             | stream_select(tail_valid && tail_class == BEAT_DATA, tail_stream)
+             | stream_select(port_valid && port_class == BEAT_ASSIGN, port_data[15:10])
+             | stream_select(tail_valid && tail_class == BEAT_ASSIGN, tail_data[15:10])
+             | stream_select(assign_write, assign_stream);
+  end
 
   always_ff @(posedge clk) begin
     if (!port_reset_n) begin

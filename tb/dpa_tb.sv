@@ -22,6 +22,8 @@ module dpa_tb;
   localparam int ITEM_STALL = 4;
   localparam int ITEM_SETUP = 5;
   localparam int ITEM_SLOT_INFO = 6;
+  localparam int ITEM_FLAG_WATCH = 7;
+  localparam int ITEM_ARM = 8;
   localparam int ITEM_END = 15;
 
   // ITEM FLAGS
@@ -102,9 +104,12 @@ module dpa_tb;
   int item_next [MAX_ITEMS];      // next item of the same channel
   int item_state [MAX_ITEMS];
   int item_since [MAX_ITEMS];
+  int item_taken [MAX_ITEMS];     // cycle the beat was taken, -1 before
   int channel_head [CHANNELS];
   int event_list [MAX_ITEMS];
   int event_count;
+  int watch_list [MAX_ITEMS];
+  int watch_count;
   int first_open;
 
   // SETTINGS
@@ -181,6 +186,11 @@ module dpa_tb;
   bit           hold_last;
   logic [511:0] hold_data;
   logic [3:0]   hold_keep;
+
+  // SLOT FLAG WATCH
+  int  watch_high [MAX_ITEMS];
+  int  watch_first [MAX_ITEMS];
+  int  watch_last [MAX_ITEMS];
 
   // HOST RULE TRACKING
   bit  assign_valid [64];
@@ -280,6 +290,7 @@ module dpa_tb;
       end
     end
     event_count = 0;
+    watch_count = 0;
     last_barrier = -1;
     item_count = 0;
     while (item_count < MAX_ITEMS && item_word[item_count][587:584] != 4'(ITEM_END)) begin
@@ -296,6 +307,7 @@ module dpa_tb;
       item_next[i] = -1;
       item_state[i] = PENDING;
       item_since[i] = 0;
+      item_taken[i] = -1;
       if ((item_flags[i] & FLAG_BARRIER) != 0) begin
         last_barrier = i;
       end
@@ -327,6 +339,17 @@ module dpa_tb;
           slot_skip[stretch][slot] = item_word[i][31:0];
           slot_span[stretch][slot] = item_word[i][63:32];
           item_state[i] = DONE;
+        end
+        ITEM_FLAG_WATCH: begin
+          if (item_dep0[i] < 0 || item_dep1[i] < 0) begin
+            $display("BENCH FAIL slot flag watch item %0d lacks its beats", i);
+            return 1'b0;
+          end
+          watch_list[watch_count] = i;
+          watch_count++;
+          watch_high[i] = 0;
+          watch_first[i] = -1;
+          watch_last[i] = -1;
         end
         default: begin
         end
@@ -523,7 +546,12 @@ module dpa_tb;
       advance_first_open();
       if (first_open < item_count) begin
         index = first_open;
-        if (item_kind[index] == ITEM_DELAY || item_kind[index] == ITEM_QUIESCE) begin
+        if (item_kind[index] == ITEM_ARM) begin
+          checks |= item_arg[index];
+          item_state[index] = DONE;
+          moved = 1'b1;
+          $display("checks %0d armed in cycle %0d", item_arg[index], cycle);
+        end else if (item_kind[index] == ITEM_DELAY || item_kind[index] == ITEM_QUIESCE) begin
           if (item_state[index] == PENDING) begin
             item_state[index] = ACTIVE;
             item_since[index] = cycle;
@@ -647,6 +675,7 @@ module dpa_tb;
       if (!in_last && count != 64) begin
         fail($sformatf("data beat of stream %0d is short but not last", stream));
       end
+      last_taken[stream] = cycle;
       if (assign_valid[stream]) begin
         slot = assign_slot[stream];
         if (!slot_running[slot]) begin
@@ -655,8 +684,14 @@ module dpa_tb;
         if (in_last) begin
           slot_running[slot] = 1'b0;
         end
+
+        // A beat for a slot makes every stream of that slot wait for its flag.
+        for (int s = 0; s < 64; s++) begin
+          if (assign_valid[s] && assign_slot[s] == slot) begin
+            last_taken[s] = cycle;
+          end
+        end
       end
-      last_taken[stream] = cycle;
       return;
     end
     if (in_dest != DEST_CONFIG) begin
@@ -672,6 +707,7 @@ module dpa_tb;
       stream = int'(head[15:10]);
       assign_valid[stream] = head[21];
       assign_slot[stream] = slot;
+      last_taken[stream] = cycle;
       return;
     end
     if (kind > int'(CFG_CLEAR)) begin
@@ -819,6 +855,7 @@ module dpa_tb;
         end
         if (bus_item >= 0) begin
           item_state[bus_item] = DONE;
+          item_taken[bus_item] = cycle;
           if ((item_flags[bus_item] & FLAG_PROBE) != 0) begin
             probe_pending = 1'b1;
             probe_taken = cycle;
@@ -843,6 +880,8 @@ module dpa_tb;
           fail("in_ready stays low after reset");
         end
       end
+
+      watch_slot_flags();
 
       // output transfer and drain
       if (drain_watch) begin
@@ -883,6 +922,40 @@ module dpa_tb;
       cycle++;
     end
   end
+
+  // SLOT FLAG WATCH
+  // A watch item holds in_slot_free[dest] low from the third cycle after item dep0 is taken to arg
+  // cycles after item dep1 is taken, a span in which the case knows that the slot cannot take a beat.
+  function automatic void watch_slot_flags();
+    int index;
+    int from_cycle;
+    int to_cycle;
+    for (int w = 0; w < watch_count; w++) begin
+      index = watch_list[w];
+      if (item_state[index] != DONE && item_taken[item_dep0[index]] >= 0 && item_taken[item_dep1[index]] >= 0) begin
+        from_cycle = item_taken[item_dep0[index]] + 3;
+        to_cycle = item_taken[item_dep1[index]] + item_arg[index];
+        if (cycle >= from_cycle && cycle <= to_cycle && in_slot_free[item_dest[index]] !== 1'b0) begin
+          if (watch_high[index] == 0) begin
+            watch_first[index] = cycle;
+          end
+          watch_high[index]++;
+          watch_last[index] = cycle;
+        end
+        if (cycle >= to_cycle) begin
+          item_state[index] = DONE;
+          if (to_cycle < from_cycle) begin
+            fail($sformatf("slot flag watch of stream %0d has an empty span, cycles %0d to %0d", item_dest[index], from_cycle, to_cycle));
+          end else if (watch_high[index] > 0) begin
+            fail($sformatf("in_slot_free[%0d] high in %0d cycles from %0d to %0d, while its slot cannot take a beat (cycles %0d to %0d)",
+                           item_dest[index], watch_high[index], watch_first[index], watch_last[index], from_cycle, to_cycle));
+          end else begin
+            $display("in_slot_free[%0d] low from cycle %0d to %0d", item_dest[index], from_cycle, to_cycle);
+          end
+        end
+      end
+    end
+  endfunction
 
   function automatic void report_open_items();
     int shown;
