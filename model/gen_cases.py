@@ -27,6 +27,14 @@ END = 15
 BARRIER = 1
 PACE = 2
 PROBE = 4
+ORDER = 8
+
+# ORDER GROUPS
+# A beat of an order group carries the group in arg and its rank in arg2. The bench notes the first
+# cycle from the third after the beat is taken in which in_slot_free of its stream is high. In a
+# strict group the slots free in rank order, and in a cyclic group in a rotation of it.
+STRICT = 0
+CYCLIC = 1 << 16
 
 # SINK MODES
 SINK_READY = 0
@@ -472,7 +480,7 @@ class Case:
     def beats(self, data):
         return [(data[i:i + 64], i + 64 >= len(data)) for i in range(0, len(data), 64)]
 
-    def data_beat(self, stream, payload, last, flags=PACE, junk=True):
+    def data_beat(self, stream, payload, last, flags=PACE, junk=True, order=None):
         slot = self.engine.assignment[stream]
         deps = [self.assign_item.get(stream)]
         if slot is None:
@@ -484,7 +492,11 @@ class Case:
         if junk and len(payload) < 64:
             data |= self.rng.getrandbits(8 * (64 - len(payload))) << (8 * len(payload))
         keep = (1 << len(payload)) - 1
-        index = self.add(BEAT, data=data, keep=keep, dest=stream, last=int(last), flags=flags, deps=deps)
+        group, rank = (0, 0) if order is None else order
+        if order is not None:
+            flags |= ORDER
+        index = self.add(BEAT, data=data, keep=keep, dest=stream, last=int(last), flags=flags, deps=deps,
+                         arg=group, arg2=rank)
         self.stream_last[stream] = index
         if slot is not None and last:
             self.slot_last[slot] = index
@@ -595,9 +607,24 @@ def case_workload():
         case.load(partition, lane, append_program(), clear=False)
     for slot in range(m.SLOTS):
         case.start(slot, 0)
-        case.slot_info(slot, 500, skip=csv_chunks[slot], stretch=1)
     case.quiesce(minimum=300)
     case.interleave([case.stream_steps(slot, random_data(case.rng, 32 * 64)) for slot in range(m.SLOTS)])
+    for slot in range(m.SLOTS):
+        aligned = case.chunks_so_far(slot) - csv_chunks[slot]
+        case.slot_info(slot, 500, skip=csv_chunks[slot], span=aligned, stretch=1)
+
+    # Beats of 32 bytes are read in one half from input SRAM 0. All 48 go in back to back, and the
+    # writes hold off every read, so each dealer has its twelve slots ready before its second pick
+    # and must free them in a rotation of slot order. Each partition's first beat is for slot 4, so
+    # the rotation has to wrap.
+    for slot in range(m.SLOTS):
+        case.start(slot, 0)
+    case.quiesce()
+    for turn in range(2 * m.LANES):
+        for partition in range(m.PARTITIONS):
+            source = (4 + 5 * turn) % (2 * m.LANES)
+            slot = partition * 2 * m.LANES + source
+            case.data_beat(slot, random_data(case.rng, 32), True, order=(CYCLIC | partition, source))
     return case
 
 

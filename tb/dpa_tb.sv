@@ -30,6 +30,11 @@ module dpa_tb;
   localparam int FLAG_BARRIER = 1;
   localparam int FLAG_PACE = 2;
   localparam int FLAG_PROBE = 4;
+  localparam int FLAG_ORDER = 8;
+
+  // ORDER GROUPS
+  localparam int ORDER_GROUPS = 16;
+  localparam int ORDER_CYCLIC = 32'h10000;
 
   // ITEM STATES
   localparam int PENDING = 0;
@@ -192,6 +197,11 @@ module dpa_tb;
   int  watch_first [MAX_ITEMS];
   int  watch_last [MAX_ITEMS];
 
+  // SERVICE ORDER
+  int  order_list [MAX_ITEMS];
+  int  order_count;
+  int  item_freed [MAX_ITEMS];    // first cycle from taken + 3 with in_slot_free high, -1 before
+
   // HOST RULE TRACKING
   bit  assign_valid [64];
   int  assign_slot [64];
@@ -291,6 +301,7 @@ module dpa_tb;
     end
     event_count = 0;
     watch_count = 0;
+    order_count = 0;
     last_barrier = -1;
     item_count = 0;
     while (item_count < MAX_ITEMS && item_word[item_count][587:584] != 4'(ITEM_END)) begin
@@ -308,6 +319,7 @@ module dpa_tb;
       item_state[i] = PENDING;
       item_since[i] = 0;
       item_taken[i] = -1;
+      item_freed[i] = -1;
       if ((item_flags[i] & FLAG_BARRIER) != 0) begin
         last_barrier = i;
       end
@@ -320,6 +332,14 @@ module dpa_tb;
             item_next[channel_tail[channel]] = i;
           end
           channel_tail[channel] = i;
+          if ((item_flags[i] & FLAG_ORDER) != 0) begin
+            if ((item_arg[i] & 16'hFFFF) >= ORDER_GROUPS || item_dest[i] >= 64) begin
+              $display("BENCH FAIL bad order item %0d", i);
+              return 1'b0;
+            end
+            order_list[order_count] = i;
+            order_count++;
+          end
         end
         ITEM_RESET, ITEM_STALL: begin
           event_list[event_count] = i;
@@ -882,6 +902,7 @@ module dpa_tb;
       end
 
       watch_slot_flags();
+      watch_order_flags();
 
       // output transfer and drain
       if (drain_watch) begin
@@ -971,6 +992,82 @@ module dpa_tb;
         if (slot_seen[e][s] != slot_total[e][s]) begin
           $display("  epoch %0d slot %0d: %0d of %0d chunks", e, s, slot_seen[e][s], slot_total[e][s]);
         end
+      end
+    end
+  endfunction
+
+  // SERVICE ORDER
+  // A beat of an order group counts as read out in the first cycle, from the third after it is
+  // taken, in which in_slot_free of its stream is high. The slots of a strict group must free in
+  // rank order, and those of a cyclic group in a rotation of it, as a round robin serves sources
+  // that are all ready at once.
+  function automatic void watch_order_flags();
+    int index;
+    for (int o = 0; o < order_count; o++) begin
+      index = order_list[o];
+      if (item_taken[index] >= 0 && item_freed[index] < 0 && cycle >= item_taken[index] + 3
+          && in_slot_free[item_dest[index]] === 1'b1) begin
+        item_freed[index] = cycle;
+      end
+    end
+  endfunction
+
+  function automatic void check_order();
+    int members [SLOT_COUNT];
+    int count;
+    int held;
+    int descents;
+    bit tied;
+    bit cyclic;
+    bit in_order;
+    string ranks;
+    for (int group = 0; group < ORDER_GROUPS; group++) begin
+      count = 0;
+      cyclic = 1'b0;
+      for (int o = 0; o < order_count; o++) begin
+        held = order_list[o];
+        if ((item_arg[held] & 16'hFFFF) == group && item_taken[held] >= 0 && count < SLOT_COUNT) begin
+          members[count] = held;
+          cyclic = (item_arg[held] & ORDER_CYCLIC) != 0;
+          count++;
+        end
+      end
+      if (count == 0) begin
+        continue;
+      end
+
+      // members by the cycle they were freed, never freed first
+      for (int i = 1; i < count; i++) begin
+        held = members[i];
+        for (int j = i; j > 0 && item_freed[members[j - 1]] > item_freed[held]; j--) begin
+          members[j] = members[j - 1];
+          members[j - 1] = held;
+        end
+      end
+      if (item_freed[members[0]] < 0) begin
+        fail($sformatf("order group %0d: the slot of stream %0d never freed", group, item_dest[members[0]]));
+        continue;
+      end
+
+      // ranks in that order
+      ranks = "";
+      descents = 0;
+      tied = 1'b0;
+      for (int i = 0; i < count; i++) begin
+        ranks = {ranks, $sformatf(" %0d", item_arg2[members[i]])};
+        if (i > 0) begin
+          tied |= item_freed[members[i]] == item_freed[members[i - 1]];
+          descents += int'(item_arg2[members[i]] < item_arg2[members[i - 1]]);
+        end
+      end
+      in_order = !tied && (descents == 0
+                 || (cyclic && descents == 1 && item_arg2[members[count - 1]] < item_arg2[members[0]]));
+      if (!in_order && cyclic) begin
+        fail($sformatf("order group %0d: ranks freed in the order%s, not a rotation of rank order", group, ranks));
+      end else if (!in_order) begin
+        fail($sformatf("order group %0d: ranks freed in the order%s, not in rank order", group, ranks));
+      end else begin
+        $display("order group %0d: ranks freed in the order%s", group, ranks);
       end
     end
   endfunction
@@ -1150,6 +1247,7 @@ module dpa_tb;
     if (probe_pending) begin
       fail("probe stream never ended");
     end
+    check_order();
     if ((checks & CHECK_RATE) != 0 && errors == 0) begin
       last_stretch = -1;
       for (int r = 0; r < STRETCHES; r++) begin
