@@ -625,6 +625,26 @@ def case_workload():
             source = (4 + 5 * turn) % (2 * m.LANES)
             slot = partition * 2 * m.LANES + source
             case.data_beat(slot, random_data(case.rng, 32), True, order=(CYCLIC | partition, source))
+
+    # Pairs of such beats for two partitions, taken in consecutive cycles on an idle engine, free
+    # their slots in the order taken. A lone beat of the first partition comes before each pair, so
+    # its dealer asks for SRAM 0 right after its own last grant, when the round robin favours every
+    # other dealer. One delay is a cycle longer, so each partition leads pairs in even and odd cycles.
+    trials = [(partition, lane, int(lane == 1 and partition == 0)) for lane in range(3)
+              for partition in range(m.PARTITIONS)]
+    for partition, lane, _ in trials:
+        follower = (partition + 1) % m.PARTITIONS
+        for slot in (m.slot_index(partition, lane, 0), m.slot_index(partition, lane + 3, 0),
+                     m.slot_index(follower, lane + 3, 1)):
+            case.start(slot, 0)
+    case.quiesce()
+    for group, (partition, lane, extra) in enumerate(trials, m.PARTITIONS):
+        follower = (partition + 1) % m.PARTITIONS
+        case.delay(40)
+        case.data_beat(m.slot_index(partition, lane, 0), random_data(case.rng, 20), True)
+        case.delay(40 + extra)
+        case.data_beat(m.slot_index(partition, lane + 3, 0), random_data(case.rng, 20), True, order=(group, 0))
+        case.data_beat(m.slot_index(follower, lane + 3, 1), random_data(case.rng, 20), True, order=(group, 1))
     return case
 
 
