@@ -31,8 +31,9 @@ puts [format "Centre registers: %d flops and clock gates moved into the centre (
 # Each gate stands at the median of its registers, and a register that lies farther from it than the
 # stated spread, or behind an SRAM (every L-shaped route to it crosses the SRAM), is drawn along the
 # straight line towards it until neither holds.
-# Both tests keep 5 um in hand, and the SRAMs are taken 2 um larger, because the detailed placer still
-# moves the cells (run top-trial1: 2 of 145 gates failed the check by a register or two).
+# The distance test keeps 10 um in hand, and the SRAMs are taken 2 um larger, because the detailed
+# placer still moves the cells. With 5 um in hand the crowded centre of the repaired top pushed a
+# register of u_ingress.u_tail_gate and one of u_merge.u_output_gate to 70.3 and 70.6 um (run main-full7).
 # Left to the placer, u_merge.g_receive[3]'s registers stood on both sides of the output SRAMs with the
 # gate on the far side, and its tree clocked them up to 766.8 ps at SS (run top-signoff6).
 source [file join $top_home .. scripts gate_spread.tcl]
@@ -58,7 +59,7 @@ foreach gate [clock_gates] {
     lassign [inst_centre $register] x y
     set step 0
     while {$step < 60 && ([behind_macro $gate_x $gate_y $x $y $boxes 2.0] || \
-        abs($x - $gate_x) + abs($y - $gate_y) > [gate_spread_limit] - 5.0)} {
+        abs($x - $gate_x) + abs($y - $gate_y) > [gate_spread_limit] - 10.0)} {
       set x [expr {$x + ($gate_x - $x) * 0.1}]
       set y [expr {$y + ($gate_y - $y) * 0.1}]
       incr step
