@@ -51,7 +51,31 @@ Sign-off runs of lock, design and bench at the top (``make bench``). The failing
 
 The reset case was also generated with r = 2, where it passes on the old RTL, so the run depends on the one-cycle reset. It stops at the bench's limit of 20 errors on the old RTL, near the sixth reset, so the hang that a stale credit pulse can cause is not reached there.
 
-Not yet run
------------
+Layout, run main-full7
+----------------------
 
-The repaired RTL has not been through a layout in this record. The three repairs touch only the top's own units (``dpa_top``, ``dpa_ingress``, ``dpa_distributor``), so the next build reruns the top from synthesis on unchanged partition views.
+Run main-full7 is ``make signoff`` from an empty build folder in a clean clone, started at 00:18 at commit bdc89b9 on a replacement machine, on which the partition's detailed route took 58 minutes at 12 threads (2 h 05 min in main-full3). Only bench files changed while it ran (the clone moved to 01dc26a at 02:08), until its first top placement failed the clock gate spread check. That placement, at TOP_CORES 4 like the integration check's, left one register of ``u_ingress.u_tail_gate`` at 70.3 um and one of ``u_merge.u_output_gate`` at 70.6 um from their gates, where 70 um is the limit. The hook that draws each gate's registers in kept 5 um in hand for the detailed placer, and the repaired top's centre is more crowded. Commit 993f9ff keeps 10 um, and the run was stopped at 02:28 in the top's global route and started again from the top's placement at that commit.
+
+- Partition and views: unchanged RTL and flow, done at 01:46. ``dpa_partition`` gives SIGNOFF PASS with main-full6's figures (setup +129.4 ps at SS, hold +9.2 ps at FF, 43.4 mW, IR drop 0.24%).
+- Top synthesis: 29,177 cells, against 24,535 in the top's last recorded sign-off. The per-SRAM request registers and both arbitration orders of the dealers, and the ingress comparing every stream's assignment with the entries of the port, tail and head registers, account for the growth.
+- Placement (993f9ff): farthest register 65.2 um from its clock gate (``scripts/check_gate_spread.tcl``), setup +143.3 ps at SS with an ideal clock. The integration check at 993f9ff placed the top with the farthest register at 65.1 um.
+- Tree step: setup +38.1 ps at SS, hold +10.4 ps at SS and +7.7 ps at FF, 2,311 hold buffers. The worst setup paths run from ``out_ready`` and ``in_valid`` to the port clock gates' enables, as in main-full6.
+- Global route (03:00 to 04:05, ``route_repair.tcl`` 53 minutes, of which ``repair_design`` 34): 400 overflowing edges (M6 171, M7 210, 19 below M6; 246 in main-full3 and main-full5), concentrated in three horizontal bands (y 34.8, 53.0 and 107.7 um) between x 150 and 350 um, where the down-links cross ``u_part1``. The register tree stood 63.7 ps ahead of the partitions' registers and lost two buffers of the port's delay chain.
+- Timing at global route: **setup -45.3 ps at SS** on one endpoint, hold +13.3 ps at SS and +6.8 ps at FF, 2,708 hold buffers (4.44% of the top's cell area), 194 pins over the slew limit on the router's estimate. The failing path runs from ``u_merge.g_receive[3].receive_word[117]`` to ``u_merge.out_data[501]``. The register's QN drives 39.8 fF at a 525 ps slew, and the inverter behind it takes 540 ps. The net was left long after the last incremental global route of the stage, which follows ``repair_timing``, and the first ECO step repairs slew on the routed extraction before any setup figure counts.
+
+::
+
+  Startpoint: u_merge.g_receive[3].receive_word[117]$_DFF_P_
+  Endpoint: u_merge.out_data[501]$_DFF_P_
+       2   39.8  524.7  200.3  626.4 ^ u_merge.g_receive[3].receive_word[117]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+       2   24.5  398.0  539.9 1166.4 v _37732_/Y (INVx1_ASAP7_75t_R)
+                              -45.3   slack (VIOLATED)
+
+On the router's estimate the partitions' clock pins read 143.8 to 168.8 ps at SS (``u_part2`` latest), a spread of 25.0 ps that the ECO steps' trunk guides of commit 1cd2b58 have not yet acted on. Excerpt: ``runs/excerpts/main-full7-top-grt-ss.txt``. Picture of the top at global route (``make pictures`` on this build, no fill yet): ``runs/excerpts/main-full7-top-grt.png``.
+
+Detailed routing started at 04:05 at 12 threads. It left 28,761 violations after its first pass, 11,538 after the third (mostly end-of-line keep-outs, shorts and spacing on M2 to M4), 1,249 after the sixth and 118 after the seventeenth, at 05:38, whereas an ECO route of the top before the repairs went from 28,133 to 47 within three passes and to none in eleven (record "Closure of both levels"). The run ended with the session in the eighteenth pass, so the route's result, the ECO steps and everything after them are not in this record.
+
+Not run in this record
+----------------------
+
+The first ECO step onward, the top's sign-off, flat timing, the clock record and the project's checks on the routed top have not run on the repaired RTL. Whether the detailed router clears the wider overflow, and whether the first ECO step's slew repair closes the setup miss at global route, is open.

@@ -123,3 +123,8 @@ main-full6-route,e7adfa5 (build of main-full5),dpa_top,"top detailed route",,,,,
 main-full6-eco,e7adfa5 (build of main-full5),dpa_top,"first ECO step, closing extraction",27.7,0,2.6,,0,,,"07:23 to 08:53 at 12 threads; 1,198 buffers on 460 nets, 1 hold buffer; 55 slew and 1 capacitance misses after; east pair of partition clock pins 9.4 to 10.0 ps late at SS, made in the east trunk branch"
 main-full6-ecohold,e7adfa5 (build of main-full5),dpa_top,"second ECO step, closing extraction",66.9,0,6.1,,0,,,"08:53 to 10:05 at 12 threads; first complete build of the partition derate (740c5b6): 186 buffers on 120 nets, 8 hold buffers; 26 slew and 0 capacitance misses after"
 main-full6-signoff,e7adfa5 (build of main-full5),dpa_top,"top sign-off, flat timing and clock record",63.2,0,6.1,,0,5684.0,,"SIGNOFF FAIL on electrical only (24 slew pins at SS, worst 681 ps at wire8358/A; 0 capacitance pins, so the stale pending row failed); OPEN with the pending rows updated; hold +23.8 SS, +15.7 TT; 217.7 mW; flat timing and clock record pass (skew 66.2 SS, 89.0 FF; insertion 441.8 SS); own checks pass; make signoff 06:07 to 11:34"
+main-full7-partition,bdc89b9 (bench files of 01dc26a at sign-off),dpa_partition,"make signoff from empty, partition through views and sign-off",129.4,0,9.2,0,0,6875.1,,"SIGNOFF PASS, 27 checks; 43.4 mW; partition and views 00:18 to 01:46 (detailed route 58 min at 12 threads)"
+main-full7-place0,bdc89b9,dpa_top,placed,142.9,0,,,,,,"clock gate spread check fails: u_ingress.u_tail_gate 70.3 um and u_merge.u_output_gate 70.6 um (limit 70, 5 um kept in hand); top synthesis 29177 cells; run stopped at 02:28 in global route"
+main-full7-place,993f9ff,dpa_top,placed,143.3,0,,,,,,"farthest register 65.2 um from its clock gate with 10 um kept in hand; ideal clock"
+main-full7-cts,993f9ff,dpa_top,tree,38.1,0,7.7,,,,,"2311 hold buffers; hold +10.4 SS; worst setup out_ready and in_valid to the port clock gates"
+main-full7-grt,993f9ff,dpa_top,global route,-45.3,-45.3,6.8,400,,6223.1,,"03:00 to 04:05; repair_design 34 min on one thread; M6 171 M7 210 overflowing edges; setup miss u_merge.g_receive[3].receive_word[117] to u_merge.out_data[501] behind a 525 ps slew; 194 slew pins on the estimate; 2708 hold buffers (4.44%)"
