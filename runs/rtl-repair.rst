@@ -75,6 +75,26 @@ On the router's estimate the partitions' clock pins read 143.8 to 168.8 ps at SS
 
 Detailed routing started at 04:05 at 12 threads. It left 28,761 violations after its first pass, 11,538 after the third (mostly end-of-line keep-outs, shorts and spacing on M2 to M4), 1,249 after the sixth and 118 after the seventeenth, at 05:38, whereas an ECO route of the top before the repairs went from 28,133 to 47 within three passes and to none in eleven (record "Closure of both levels"). The run ended with the session in the eighteenth pass, so the route's result, the ECO steps and everything after them are not in this record.
 
+Crowding of the centre, read at placement and global route
+-----------------------------------------------------------
+
+``scripts/density_map.tcl`` prints the utilization of the placement rows in 10 x 10 um bins over the centre. Excerpt: ``runs/excerpts/main-full7-top-density.txt``. On main-full7's databases:
+
+- At placement, the interior of the channel between the two SRAM stacks reads 45 to 65%, but the bins along the stacks' pin edges read up to 106% (west) and 91% (east), the strip between ``u_part1`` and the input SRAMs 53 to 98%, and the rows just north of the stacks 87 to 111%. The bottom 20 um of the channel reads 0 to 47%, and the north-east corner 6 to 42%.
+- At global route, after the clock tree, 2,708 hold buffers and the 1,917 buffers of the stage's slew repair, the edge bins read 84 to 107% (west) and 59 to 91% (east), the strip 89 to 99%, the rows north of the stacks 98 to 115%, and the column 10 to 20 um west of the output SRAMs (x 380 to 390 um, y 30 to 60 um) 83 to 96%.
+- The first detailed route's late violations (about 150 from the fifteenth pass on, each pass then taking about 8 minutes) lie in that column, at x 380 to 400 um and y 30 to 80 um, and over the strip north of the input SRAMs.
+
+Each staging SRAM has 523 pins on M4 along its pin edge, so each edge of the channel carries about 1,046 pins over 95 um, and the registers and buffers on those nets gather beside them. In the placed database the 24 x 30 um box at x 375 to 399 um, y 35 to 65 um holds 951 flops and 1,972 other cells, 71% of its area. Most of the flops on the channel's east edge belong to ``u_merge.u_output_gate`` (226) and ``u_merge.u_skid_gate`` (133), whose gates stand there. On its west edge they belong to the ingress head and tail gates and to ``u_distributor.g_dealer[1].u_high_gate``.
+
+Three placement trials, each a clone of 286612e whose build folder took main-full7's views, synthesis and floorplan inputs, ran ``make top-place`` at 4 threads beside the route. They are judged at placement only, with the rows in ``runs/runs.csv``:
+
+- top-p6, ``PLACE_DENSITY`` 0.55: global placement diverged (overflow 0.93 after 2,100 iterations) with the staging SRAMs in place and with them moved, and was stopped.
+- top-p7, the stacks 6 um (west) and 3 um (east) from the inner partitions instead of 8 um, so the channel is 54.5 um wide instead of 47.5 um: setup +166.0 ps. The strips empty, and the channel's edge bins read up to 106% (west) and 97% (east).
+- top-p8, as top-p7 with ``PLACE_DENSITY`` 0.60: setup +116.3 ps, edge bins up to 105% and 97%.
+- top-p9, as top-p7 with one site of padding in detailed placement: setup +157.2 ps, edge bins up to 94% and 86%, and the rows north of the stacks 87 to 94%.
+
+None of them leaves room beside the pin edges for the buffers that the tree and global route add, so none went on to routing. Room beside the pin edges has to come from the cells that gather there, not from the width of the channel or the global density target. The placements of the draw hook, which takes each gate's registers to within 60 um of the gate, are the next thing to read.
+
 Not run in this record
 ----------------------
 

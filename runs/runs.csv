@@ -128,3 +128,7 @@ main-full7-place0,bdc89b9,dpa_top,placed,142.9,0,,,,,,"clock gate spread check f
 main-full7-place,993f9ff,dpa_top,placed,143.3,0,,,,,,"farthest register 65.2 um from its clock gate with 10 um kept in hand; ideal clock"
 main-full7-cts,993f9ff,dpa_top,tree,38.1,0,7.7,,,,,"2311 hold buffers; hold +10.4 SS; worst setup out_ready and in_valid to the port clock gates"
 main-full7-grt,993f9ff,dpa_top,global route,-45.3,-45.3,6.8,400,,6223.1,,"03:00 to 04:05; repair_design 34 min on one thread; M6 171 M7 210 overflowing edges; setup miss u_merge.g_receive[3].receive_word[117] to u_merge.out_data[501] behind a 525 ps slew; 194 slew pins on the estimate; 2708 hold buffers (4.44%)"
+top-p6,286612e with PLACE_DENSITY 0.55 (trial clones),dpa_top,global placement (stopped),,,,,,,,"placement density 0.55, with the staging SRAMs 8 um and with them 6 and 3 um from the inner partitions: global placement diverged (overflow 0.93 after 2,100 iterations, wire length 4.0e5 to 1.1e7 um); stopped"
+top-p7,286612e with the staging SRAMs 6 um (west) and 3 um (east) from the inner partitions (trial clone),dpa_top,placed,166.0,0,,,,,,"channel between the stacks 54.5 um (47.5); densest 10 um bins 87 and 96% at the stacks' pin edges (82 and 86% in main-full7's placement); the strips beside the inner partitions empty; 918 registers drawn to their gates"
+top-p8,as top-p7 with PLACE_DENSITY 0.60,dpa_top,placed,116.3,0,,,,,,"densest bins 86 and 96% at the stacks' pin edges; setup 27 ps worse than main-full7's placement"
+top-p9,as top-p7 with CELL_PAD_IN_SITES_DETAIL_PLACEMENT 1,dpa_top,placed,157.2,0,,,,,,"densest bins 78 and 85% at the stacks' pin edges"
