@@ -73,7 +73,13 @@ Run main-full7 is ``make signoff`` from an empty build folder in a clean clone, 
 
 On the router's estimate the partitions' clock pins read 143.8 to 168.8 ps at SS (``u_part2`` latest), a spread of 25.0 ps that the ECO steps' trunk guides of commit 1cd2b58 have not yet acted on. Excerpt: ``runs/excerpts/main-full7-top-grt-ss.txt``. Picture of the top at global route (``make pictures`` on this build, no fill yet): ``runs/excerpts/main-full7-top-grt.png``.
 
-Detailed routing started at 04:05 at 12 threads. It left 28,761 violations after its first pass, 11,538 after the third (mostly end-of-line keep-outs, shorts and spacing on M2 to M4), 1,249 after the sixth and 118 after the seventeenth, at 05:38, whereas an ECO route of the top before the repairs went from 28,133 to 47 within three passes and to none in eleven (record "Closure of both levels"). The run ended with the session in the eighteenth pass, so the route's result, the ECO steps and everything after them are not in this record.
+Detailed routing started at 04:05 at 12 threads. It left 28,761 violations after its first pass, 11,538 after the third (mostly end-of-line keep-outs, shorts and spacing on M2 to M4), 1,249 after the sixth and 118 after the seventeenth, at 05:38, whereas an ECO route of the top before the repairs went from 28,133 to 47 within three passes and to none in eleven (record "Closure of both levels"). The session ended in the eighteenth pass. (These counts are the router's "Completing 100%" lines; the counts it reports after each pass, DRT-0199, are higher, 35,518 after the first.)
+
+The run was resumed in the next session with ``make signoff`` in the same clone and build folder, moved to 286612e (documents only). The views were written again from the same partition database, the partition's sign-off ran again beside the top and gave SIGNOFF PASS at 06:37 (27 checks; setup +129.4 ps, hold +9.2 ps, 43.4 mW with the activity of the current workload run; its figures are in ``runs/signoff.csv``), and the top's detailed route started again from its global-route database at 06:17:
+
+- Detailed route: no violation left, after 43 passes in 2 h 01 min at 12 threads (06:17 to 08:18). The passes repeated the first attempt's counts exactly (DRT-0199: 35,518, 12,282, 11,923, 3,526 after the first four, 156 after the sixteenth); one M3 spacing violation then stood from the twenty-ninth pass to the forty-second, and the forty-third cleared it. The twelfth to eighteenth passes took 4 to 8 minutes each for 118 to 346 violations.
+- Timing of the routed top, on the first ECO step's extraction (``flow/top/routed_timing.tcl``, excerpt ``runs/excerpts/main-full7-top-route.txt``): **setup -80.4 ps** at SS on the same endpoint as at global route, where the register's QN now drives 42.6 fF at a 560 ps slew; **hold -4.6 ps at SS** (TNS -41.9 ps) from ``u_part2``'s ``up_data[45]`` to its receive register, whose clock arrives at 497.9 ps; hold +3.3 ps and setup +304.2 ps at FF; 332 pins over the slew limit at SS and 95 at FF, no capacitance miss.
+- The first ECO step started at 08:19. On the extraction it found three clock pins of ``u_merge.g_receive[1]`` to ``[3]``'s gates over the 55 ps clock slew (71.5 to 118.5 ps), 623 slew and 17 capacitance misses with the 20% margins and 119 hold endpoints. It made 1,862 cells new, resized or moved (23 hold buffers), changed 2,587 nets, and routes the whole top again.
 
 Crowding of the centre, read at placement and global route
 -----------------------------------------------------------
@@ -93,7 +99,16 @@ Three placement trials, each a clone of 286612e whose build folder took main-ful
 - top-p8, as top-p7 with ``PLACE_DENSITY`` 0.60: setup +116.3 ps, edge bins up to 105% and 97%.
 - top-p9, as top-p7 with one site of padding in detailed placement: setup +157.2 ps, edge bins up to 94% and 86%, and the rows north of the stacks 87 to 94%.
 
-None of them leaves room beside the pin edges for the buffers that the tree and global route add, so none went on to routing. Room beside the pin edges has to come from the cells that gather there, not from the width of the channel or the global density target. The placements of the draw hook, which takes each gate's registers to within 60 um of the gate, are the next thing to read.
+None of them leaves room beside the pin edges for the buffers that the tree and global route add, so none went on to routing.
+
+The post-placement hook (``flow/top/centre_registers.tcl``) is what fills the edges. Trial top-p10 left it out (otherwise 286612e): its channel edge bins read 62 to 80% at placement, against 77 to 106% with it, and the interior of the channel reads the same. Comparing the two global placements register by register (they are identical before the hook), the hook draws 936 registers, and most of them end in a few bins: 167 of ``u_merge.u_output_gate``'s at x 390 to 400 um, y 50 to 60 um, and 124 of ``u_ingress.u_tail_gate``'s at x 350 to 360 um, y 50 to 60 um. Each gate stands at the median of its registers, moved 3 um clear of an SRAM when the median falls inside one, so the biggest groups' gates stand at the SRAM edges (``u_output_gate`` at x 395.3 um, y 50.9 um). The registers that lie beyond the reach of 60 um, or behind an SRAM, are drawn along straight lines towards the gate and stop where the lines meet the reach or leave the SRAM's shadow, which is the SRAM's pin edge. Three changes to the draw, tried on the flow's own global placement in a scratch session (choosing the gate's side of an SRAM by the registers behind it, moving the gate 10 um clear, spreading each drawn register part of the way on towards its gate), left the densest edge bins at 104 and 105% after detailed placement, as with the hook unchanged in the same session (104%).
+
+Trial top-p11 (aec247f with ``flow/top/trials/centre_registers_clones.tcl`` as the hook, at 4 threads) clones the gate instead. A gate whose registers do not all fit within the reach of one point, or stand on both sides of an SRAM, has its registers split in halves along their longer extent, down to groups of 32, until each group fits, and each further group gets a copy of the gate on the same clock, enable and test enable. Nine gates were split into 48 copies, in all 193 gates, and 377 registers were still drawn (936 before):
+
+- Placement: the channel's edge bins read 58 to 81% and its interior as before; the strip beside the input SRAMs 77 to 98% and the rows north of the stacks 87 to 106%, as before. Farthest register 52.8 um from its gate (65.2 um in main-full7), ``scripts/check_gate_spread.tcl`` passes. Setup +142.0 ps at SS with an ideal clock.
+- Tree step: setup +29.0 ps at SS (+38.1 in main-full7), hold +10.1 ps at SS and +4.6 ps at FF (+10.4 and +7.7), 2,205 hold buffers (2,311).
+- Global route (``route_repair.tcl`` 44 minutes, of which ``repair_design`` 32): **setup +40.0 ps** at SS (-45.3 in main-full7), hold +10.2 ps at SS and +8.4 ps at FF (+13.3 and +6.8), 306 overflowing edges (400), of which 5 below M6 (19). The stage's slew repair found 865 slew and 116 capacitance misses and added 1,609 buffers (1,081, 68 and 1,917), and 42 hold buffers. On the router's estimate 219 pins are over the slew limit at SS (195).
+- Density at global route: the channel's edge bins read 69 to 95% (west) and 54 to 83% (east), against 84 to 107% and 59 to 91%, and the column 10 to 20 um west of the output SRAMs, where main-full7's late routing violations lay, 65 to 81% (65 to 96%). The strip beside the input SRAMs (89 to 99%) and the rows north of the stacks (105 to 113%) are as full as before, and the strip beside the output SRAMs fills to 82 to 92%.
 
 Not run in this record
 ----------------------

@@ -3,7 +3,7 @@ dpa_partition,bench_bytes_per_cycle,24
 dpa_partition,bench_drain_cycles,22
 dpa_partition,bench_probe_latency_after,19
 dpa_partition,bench_probe_latency_before,28
-dpa_partition,bench_run_cycles,7247
+dpa_partition,bench_run_cycles,14387
 dpa_partition,cell_area_um2,6875.08
 dpa_partition,core_area_um2,17206.9
 dpa_partition,die_area_um2,18361.9
@@ -11,7 +11,7 @@ dpa_partition,excepted_endpoints,0
 dpa_partition,exceptions,2
 dpa_partition,hold_slack_ns,0.009201
 dpa_partition,period_ns,1.176
-dpa_partition,power_mw,43.4069
+dpa_partition,power_mw,43.3618
 dpa_partition,setup_slack_ns,0.129439
 dpa_partition,synth_cells,34863
 dpa_partition,timed_endpoints,41368
