@@ -185,3 +185,8 @@ A later reading of the plan against the requirements found five more cases, and 
      - medium
      - A data beat in the port, head or tail register clears the bit of every stream assigned to its slot, and an assign beat there the bit of the stream it names. Host rule 4 now counts any data beat for the stream's slot and an assign of the stream (RTL change after the freeze, for this reason).
      - ``two_programs`` run, two streams sharing a slot and an assign taken behind a waiting beat, then a host that follows the bits with ``in_ready`` checked.
+   * - S20
+     - Drawing each gate's far registers in along straight lines (S7) piled them up where the lines meet the reach or leave an SRAM's shadow, which is along the staging SRAMs' pin edges. On the repaired top 936 registers were drawn, the channel's edge bins read up to 106% of their rows at placement and 84 to 115% at global route, and the detailed route needed 43 passes and 2 h 01 min, its late violations in those bins (run main-full7).
+     - high
+     - A gate whose registers cannot all stand within the reach of one point, or stand on both sides of an SRAM, is cloned after global placement, its registers split in halves along their longer extent down to groups of 32 until each group fits, each copy on the same clock, enable and test enable. Trial top-p11: nine gates into 48 copies, 377 registers drawn, the edge bins 58 to 81% at placement, global route at setup +40.0 ps with 306 overflowing edges, and a detailed route without violations in 12 passes and 45 minutes.
+     - ``make gate-spread-check`` in CI over every gate and copy, and the top's detailed route and sign-off in the next complete build.

@@ -103,12 +103,13 @@ None of them leaves room beside the pin edges for the buffers that the tree and 
 
 The post-placement hook (``flow/top/centre_registers.tcl``) is what fills the edges. Trial top-p10 left it out (otherwise 286612e): its channel edge bins read 62 to 80% at placement, against 77 to 106% with it, and the interior of the channel reads the same. Comparing the two global placements register by register (they are identical before the hook), the hook draws 936 registers, and most of them end in a few bins: 167 of ``u_merge.u_output_gate``'s at x 390 to 400 um, y 50 to 60 um, and 124 of ``u_ingress.u_tail_gate``'s at x 350 to 360 um, y 50 to 60 um. Each gate stands at the median of its registers, moved 3 um clear of an SRAM when the median falls inside one, so the biggest groups' gates stand at the SRAM edges (``u_output_gate`` at x 395.3 um, y 50.9 um). The registers that lie beyond the reach of 60 um, or behind an SRAM, are drawn along straight lines towards the gate and stop where the lines meet the reach or leave the SRAM's shadow, which is the SRAM's pin edge. Three changes to the draw, tried on the flow's own global placement in a scratch session (choosing the gate's side of an SRAM by the registers behind it, moving the gate 10 um clear, spreading each drawn register part of the way on towards its gate), left the densest edge bins at 104 and 105% after detailed placement, as with the hook unchanged in the same session (104%).
 
-Trial top-p11 (aec247f with ``flow/top/trials/centre_registers_clones.tcl`` as the hook, at 4 threads) clones the gate instead. A gate whose registers do not all fit within the reach of one point, or stand on both sides of an SRAM, has its registers split in halves along their longer extent, down to groups of 32, until each group fits, and each further group gets a copy of the gate on the same clock, enable and test enable. Nine gates were split into 48 copies, in all 193 gates, and 377 registers were still drawn (936 before):
+Trial top-p11 (aec247f with the section "Clock gate clones" added to the hook, at 4 threads for placement to global route and 12 for the detailed route) clones the gate instead. Main's hook has the same file since the commit after f37fc1f (design review S20). A gate whose registers do not all fit within the reach of one point, or stand on both sides of an SRAM, has its registers split in halves along their longer extent, down to groups of 32, until each group fits, and each further group gets a copy of the gate on the same clock, enable and test enable. Nine gates were split into 48 copies, in all 193 gates, and 377 registers were still drawn (936 before):
 
 - Placement: the channel's edge bins read 58 to 81% and its interior as before; the strip beside the input SRAMs 77 to 98% and the rows north of the stacks 87 to 106%, as before. Farthest register 52.8 um from its gate (65.2 um in main-full7), ``scripts/check_gate_spread.tcl`` passes. Setup +142.0 ps at SS with an ideal clock.
 - Tree step: setup +29.0 ps at SS (+38.1 in main-full7), hold +10.1 ps at SS and +4.6 ps at FF (+10.4 and +7.7), 2,205 hold buffers (2,311).
 - Global route (``route_repair.tcl`` 44 minutes, of which ``repair_design`` 32): **setup +40.0 ps** at SS (-45.3 in main-full7), hold +10.2 ps at SS and +8.4 ps at FF (+13.3 and +6.8), 306 overflowing edges (400), of which 5 below M6 (19). The stage's slew repair found 865 slew and 116 capacitance misses and added 1,609 buffers (1,081, 68 and 1,917), and 42 hold buffers. On the router's estimate 219 pins are over the slew limit at SS (195).
 - Density at global route: the channel's edge bins read 69 to 95% (west) and 54 to 83% (east), against 84 to 107% and 59 to 91%, and the column 10 to 20 um west of the output SRAMs, where main-full7's late routing violations lay, 65 to 81% (65 to 96%). The strip beside the input SRAMs (89 to 99%) and the rows north of the stacks (105 to 113%) are as full as before, and the strip beside the output SRAMs fills to 82 to 92%.
+- Detailed route (09:48 to 10:33 at 12 threads, beside main-full7's first ECO step): no violation left after 12 passes in 45 minutes (router 2,680 s). The passes left 23,470, 5,638, 4,812, 603 and 187 violations (35,518, 12,282, 11,923, 3,526 and 1,879 in main-full7).
 
 Not run in this record
 ----------------------

@@ -134,6 +134,7 @@ top-p8,as top-p7 with PLACE_DENSITY 0.60,dpa_top,placed,116.3,0,,,,,,"densest bi
 top-p9,as top-p7 with CELL_PAD_IN_SITES_DETAIL_PLACEMENT 1,dpa_top,placed,157.2,0,,,,,,"densest bins 78 and 85% at the stacks' pin edges"
 main-full7-route,993f9ff (resumed at 286612e),dpa_top,"top detailed route, timing on the first ECO step's extraction",-80.4,-80.4,3.3,,0,,,"06:17 to 08:18 at 12 threads, 43 passes; hold -4.6 ps at SS (TNS -41.9, u_part2 up_data to its receive registers); 332 slew pins at SS, 95 at FF; setup miss on the endpoint of global route, QN at 42.6 fF and 560 ps slew"
 top-p10,286612e without the post-placement hook (trial clone),dpa_top,placed,276.9,0,,,,,,"no register drawn to its gate or into the centre: the channel's edge bins read 62 to 80% (77 to 106% with the hook), the strip beside the input SRAMs 74 to 90%; gate spread not met (hook left out)"
-top-p11-place,aec247f with flow/top/trials/centre_registers_clones.tcl as the hook (trial clone),dpa_top,placed,142.0,0,,,,,,"9 gates cloned into 48 copies (193 gates), 377 registers drawn (936); farthest register 52.8 um from its gate; channel edge bins 58 to 81% (77 to 106% in main-full7)"
+top-p11-place,aec247f with the clock gate clones added to the post-placement hook (trial clone),dpa_top,placed,142.0,0,,,,,,"9 gates cloned into 48 copies (193 gates), 377 registers drawn (936); farthest register 52.8 um from its gate; channel edge bins 58 to 81% (77 to 106% in main-full7)"
 top-p11-cts,as top-p11-place,dpa_top,tree,29.0,0,4.6,,,,,"2205 hold buffers; hold +10.1 SS"
 top-p11-grt,as top-p11-place,dpa_top,global route,40.0,0,8.4,306,,,,"route_repair.tcl 44 min (repair_design 32); 865 slew and 116 capacitance misses repaired with 1609 buffers; 42 hold buffers; 219 slew pins on the estimate; M2 to M5 5 overflowing edges (19 in main-full7)"
+top-p11-route,as top-p11-place,dpa_top,top detailed route,,,,,0,,,"09:48 to 10:33 at 12 threads beside main-full7's first ECO step; 12 passes (23470 5638 4812 603 187 ... 0); router 2680 s"

@@ -38,6 +38,86 @@ puts [format "Centre registers: %d flops and clock gates moved into the centre (
 # gate on the far side, and its tree clocked them up to 766.8 ps at SS (run top-signoff6).
 source [file join $top_home .. scripts gate_spread.tcl]
 set boxes [macro_boxes]
+
+# CLOCK GATE CLONES (trial)
+# A gate whose registers cannot all stand within the reach of one point, or that stand on both sides of
+# an SRAM, is cloned: its registers are split in halves along their longer extent, down to groups of 32,
+# until each group fits, and each further group gets a copy of the gate, fed by the same clock, enable
+# and test enable, on a clock net of its own.
+proc group_gate {registers boxes} {
+  set xs [lsort -real [lmap register $registers {lindex [inst_centre $register] 0}]]
+  set ys [lsort -real [lmap register $registers {lindex [inst_centre $register] 1}]]
+  set gate_x [lindex $xs [expr {[llength $xs] / 2}]]
+  set gate_y [lindex $ys [expr {[llength $ys] / 2}]]
+  foreach box $boxes {
+    lassign $box left bottom right top
+    if {$gate_x > $left - 2.0 && $gate_x < $right + 2.0 && $gate_y > $bottom - 2.0 && $gate_y < $top + 2.0} {
+      set gate_x [expr {$gate_x - $left < $right - $gate_x ? $left - 3.0 : $right + 3.0}]
+    }
+  }
+  return [list $gate_x $gate_y]
+}
+proc group_misses {registers boxes reach} {
+  lassign [group_gate $registers $boxes] gate_x gate_y
+  set misses 0
+  foreach register $registers {
+    lassign [inst_centre $register] x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) > $reach || [behind_macro $gate_x $gate_y $x $y $boxes 2.0]} {
+      incr misses
+    }
+  }
+  return $misses
+}
+proc split_group {registers boxes reach} {
+  if {[llength $registers] < 64 || [group_misses $registers $boxes $reach] == 0} {
+    return [list $registers]
+  }
+  set xs [lmap register $registers {lindex [inst_centre $register] 0}]
+  set ys [lmap register $registers {lindex [inst_centre $register] 1}]
+  set sorted_x [lsort -real $xs]
+  set sorted_y [lsort -real $ys]
+  set index [expr {[lindex $sorted_x end] - [lindex $sorted_x 0] >= [lindex $sorted_y end] - [lindex $sorted_y 0] ? 0 : 1}]
+  set keyed [lsort -real -index 1 [lmap register $registers {list $register [lindex [inst_centre $register] $index]}]]
+  set half [expr {[llength $keyed] / 2}]
+  set first [lmap entry [lrange $keyed 0 [expr {$half - 1}]] {lindex $entry 0}]
+  set second [lmap entry [lrange $keyed $half end] {lindex $entry 0}]
+  return [concat [split_group $first $boxes $reach] [split_group $second $boxes $reach]]
+}
+set reach [expr {[gate_spread_limit] - 10.0}]
+set clones 0
+foreach gate [clock_gates] {
+  set registers [gate_registers $gate]
+  if {[llength $registers] == 0} continue
+  set groups [split_group $registers $boxes $reach]
+  if {[llength $groups] < 2} continue
+  set gclk [[$gate findITerm GCLK] getNet]
+  set master [$gate getMaster]
+  for {set index 1} {$index < [llength $groups]} {incr index} {
+    set clone [odb::dbInst_create $block $master "[$gate getName]_clone$index"]
+    foreach iterm [$gate getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [$iterm getNet]
+      if {$pin eq "GCLK" || $net eq "NULL" || [$net isSpecial]} continue
+      [$clone findITerm $pin] connect $net
+    }
+    set net [odb::dbNet_create $block "[$gclk getName]_clone$index"]
+    $net setSigType [$gclk getSigType]
+    [$clone findITerm GCLK] connect $net
+    foreach register [lindex $groups $index] {
+      set clock [$register findITerm CLK]
+      $clock disconnect
+      $clock connect $net
+    }
+    lassign [group_gate [lindex $groups $index] $boxes] x y
+    $clone setLocation [expr {round($x * $units - [$master getWidth] / 2.0)}] \
+      [expr {round($y * $units - [$master getHeight] / 2.0)}]
+    $clone setPlacementStatus PLACED
+    incr clones
+  }
+  puts "Clock gates: [$gate getName] split into [llength $groups] groups of [join [lmap group $groups {llength $group}] {, }] registers"
+}
+puts "Clock gates: $clones copies made"
+
 set drawn 0
 foreach gate [clock_gates] {
   set registers [gate_registers $gate]

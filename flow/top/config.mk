@@ -76,7 +76,8 @@ export GPL_TIMING_DRIVEN = 0
 # placer diverged (GPL-0305), so it is left out.
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# The top's flops and clock gates are taken into the centre after global placement.
+# The top's flops and clock gates are taken into the centre after global placement, a clock gate whose
+# registers spread too far for one gate is cloned, and each gate's registers are drawn to within reach.
 export POST_GLOBAL_PLACE_TCL = $(TOP_HOME)/centre_registers.tcl
 
 # repair_design places the repeaters of the outer links along their Steiner routes, over the inner
