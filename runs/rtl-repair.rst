@@ -79,7 +79,7 @@ The run was resumed in the next session with ``make signoff`` in the same clone 
 
 - Detailed route: no violation left, after 43 passes in 2 h 01 min at 12 threads (06:17 to 08:18). The passes repeated the first attempt's counts exactly (DRT-0199: 35,518, 12,282, 11,923, 3,526 after the first four, 156 after the sixteenth); one M3 spacing violation then stood from the twenty-ninth pass to the forty-second, and the forty-third cleared it. The twelfth to eighteenth passes took 4 to 8 minutes each for 118 to 346 violations.
 - Timing of the routed top, on the first ECO step's extraction (``flow/top/routed_timing.tcl``, excerpt ``runs/excerpts/main-full7-top-route.txt``): **setup -80.4 ps** at SS on the same endpoint as at global route, where the register's QN now drives 42.6 fF at a 560 ps slew; **hold -4.6 ps at SS** (TNS -41.9 ps) from ``u_part2``'s ``up_data[45]`` to its receive register, whose clock arrives at 497.9 ps; hold +3.3 ps and setup +304.2 ps at FF; 332 pins over the slew limit at SS and 95 at FF, no capacitance miss.
-- The first ECO step started at 08:19. On the extraction it found three clock pins of ``u_merge.g_receive[1]`` to ``[3]``'s gates over the 55 ps clock slew (71.5 to 118.5 ps), 623 slew and 17 capacitance misses with the 20% margins and 119 hold endpoints. It made 1,862 cells new, resized or moved (23 hold buffers), changed 2,587 nets, and routes the whole top again.
+- The first ECO step started at 08:19. On the extraction it found three clock pins of ``u_merge.g_receive[1]`` to ``[3]``'s gates over the 55 ps clock slew (71.5 to 118.5 ps), 623 slew and 17 capacitance misses with the 20% margins and 119 hold endpoints. It made 1,862 cells new, resized or moved (23 hold buffers), changed 2,587 nets, and routes the whole top again. It was stopped at 10:44 in that route, after 22 passes with 34 violations left (46,831 after the first), when main took the clock gate clones below and the cores went to run main-full8. Main-full7's build folder stays at the route stage.
 
 Crowding of the centre, read at placement and global route
 -----------------------------------------------------------
@@ -110,6 +110,14 @@ Trial top-p11 (aec247f with the section "Clock gate clones" added to the hook, a
 - Global route (``route_repair.tcl`` 44 minutes, of which ``repair_design`` 32): **setup +40.0 ps** at SS (-45.3 in main-full7), hold +10.2 ps at SS and +8.4 ps at FF (+13.3 and +6.8), 306 overflowing edges (400), of which 5 below M6 (19). The stage's slew repair found 865 slew and 116 capacitance misses and added 1,609 buffers (1,081, 68 and 1,917), and 42 hold buffers. On the router's estimate 219 pins are over the slew limit at SS (195).
 - Density at global route: the channel's edge bins read 69 to 95% (west) and 54 to 83% (east), against 84 to 107% and 59 to 91%, and the column 10 to 20 um west of the output SRAMs, where main-full7's late routing violations lay, 65 to 81% (65 to 96%). The strip beside the input SRAMs (89 to 99%) and the rows north of the stacks (105 to 113%) are as full as before, and the strip beside the output SRAMs fills to 82 to 92%.
 - Detailed route (09:48 to 10:33 at 12 threads, beside main-full7's first ECO step): no violation left after 12 passes in 45 minutes (router 2,680 s). The passes left 23,470, 5,638, 4,812, 603 and 187 violations (35,518, 12,282, 11,923, 3,526 and 1,879 in main-full7).
+
+Run main-full8
+--------------
+
+Run main-full8 is trial top-p11's build folder carried on as a build of commit 5ff9cb5, whose post-placement hook is the trial's file byte for byte, so the stages' digests still match. Its partition, views and floorplan inputs are main-full7's (unchanged RTL and flow), its top synthesis and every later stage its own. Placement, tree, global route and detailed route are in the section above.
+
+- Timing of the routed top on the first ECO step's extraction (``flow/top/routed_timing.tcl``, excerpt ``runs/excerpts/main-full8-top-route.txt``): setup +25.7 ps at SS and +256.9 ps at FF, hold +13.8 ps at SS and +4.0 ps at FF, 326 pins over the slew limit at SS and 118 at FF, no capacitance miss. The worst setup path runs from ``out_ready`` to the enable of ``u_merge.u_output_gate``'s eighth copy; the ECO step's own summary, with both corners in one session, reads setup +22.9 ps.
+- The first ECO step started at 10:33 at 12 threads. On the extraction it found three clock pins over the 55 ps clock slew (75.7 to 169.1 ps, two of them ``u_merge.up_credit`` registers on the free-running tree) and planned to move the clocks of 73 of the 193 gates, each where the plan brings the gate's group at least 5 ps nearer the mean register arrival (418.4 ps at SS; the farthest group 58.4 ps from it). It made 1,948 cells new, resized or moved, changed 2,857 nets and routes the whole top again.
 
 Not run in this record
 ----------------------

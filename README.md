@@ -31,14 +31,13 @@ The top's three surviving mutants are described in `doc/verification.rst` (secti
 
 ### Layout
 
-The repaired RTL is being laid out in run main-full7 (`make signoff` from an empty build folder, record `runs/rtl-repair.rst`, section "Layout, run main-full7"). It was stopped with the session in the top's detailed route:
+The repaired RTL has no complete layout yet (record `runs/rtl-repair.rst`, rows in `runs/runs.csv`):
 
-- `dpa_partition`: SIGNOFF PASS with main-full6's figures, since its RTL and flow are unchanged.
-- Top placement at commit 993f9ff: every clock gate within 65.2 um of its registers, setup +143.3 ps at SS with an ideal clock.
-- Top global route: 400 overflowing edges (246 in main-full5), setup **-45.3 ps** at SS on one output-path endpoint whose driver is left with a 525 ps slew, hold +13.3 ps at SS and +6.8 ps at FF.
-- Top detailed route: 118 violations left after the seventeenth pass (28,761 after the first), converging more slowly than the routes of the RTL before the repairs.
+- `dpa_partition`: SIGNOFF PASS at commit 286612e (setup +129.4 ps at SS, hold +9.2 ps at FF, 43.4 mW), as in main-full6, since its RTL and flow are unchanged.
+- Run main-full7 (commit 993f9ff): the top's detailed route ended without violations after 43 passes and 2 h 01 min, and the routed top read **setup -80.4 ps** and **hold -4.6 ps** at SS with 332 pins over the slew limit. The post-placement hook had drawn 936 registers towards their clock gates and piled them along the staging SRAMs' pin edges (design review S20). The run was stopped in its first ECO step.
+- Since commit 5ff9cb5 the hook clones a clock gate whose registers spread too far for one gate. Run main-full8, a build of 5ff9cb5, gives 193 gates with the farthest register 52.8 um from its gate, setup +40.0 ps and 306 overflowing edges at global route (-45.3 ps and 400 in main-full7), and a detailed route without violations in 12 passes and 45 minutes. The routed top reads setup +25.7 ps at SS, hold +13.8 ps at SS and +4.0 ps at FF, and 326 pins over the slew limit at SS (`runs/excerpts/main-full8-top-route.txt`; picture of the routed top with fill, made as `make pictures` makes the README's, `runs/excerpts/main-full8-top-route.png`).
 
-The top's ECO steps, its sign-off, flat timing, the clock record and the project's checks on the routed top have not run on the repaired RTL.
+The first ECO step of main-full8 is under way (below, "Open items"). The later ECO steps, the top's sign-off, flat timing, the clock record and the project's checks on a routed top have not run on the repaired RTL.
 
 Figures of the last complete build, run main-full6 (`make signoff` resumed on run main-full5's build folder at commit e7adfa5, RTL and flow as at 3d4beff except for the top's second ECO step of 740c5b6; record `runs/top-hold-margin.rst`, rows in `runs/runs.csv`, excerpts `runs/excerpts/main-full6-*`). They are of the RTL before the three repairs.
 
@@ -65,11 +64,11 @@ The cell counts are the specification's estimates and stay off: six lanes are ne
 
 ## Open items
 
-- Layout of the repaired RTL: run main-full7 must go on from the top's detailed route through the ECO steps, sign-off, flat timing, the clock record and the project's own checks. At global route it reads a setup miss of 45.3 ps and 400 overflowing edges, both worse than before the repairs (record `runs/rtl-repair.rst`).
+- Layout of the repaired RTL: run main-full8 must go on from the top's first ECO step through the other ECO steps, sign-off, flat timing, the clock record and the project's own checks (`make signoff` in its build folder resumes there).
 - Slew at the top (the row in `signoff/pending`): 24 pins over the limit at SS in main-full6, all but two at repeater inputs. Four stand in the centre of the top at the ends of wires that the router took far from the straight line, and four in the channel between `u_part0` and `u_part1` at the ends of links over `u_part1` whose repeaters are 160 to 167 um apart. Each of the top ECO's first two steps routes every signal net again and lays new detours, and no repair follows the last route, so the misses need routing room in the centre and a repeater pitch that the links' routed wire bears.
 - FF skew margin: 11.0 ps in main-full6, of which 7 to 8 ps is the lag of `u_part2`'s and `u_part3`'s clock pins. It was traced to the east trunk branch leaving M6 in the north strip. Commit 1cd2b58 gives both trunk branches M6 and M7 guides in each ECO step and has not yet been through a complete build.
 - The DRT-1231 pin (`u_assign.g_entry[59].entry_code[3]$_DFF_P_/SE`, north of the staging SRAMs) stops only routes of the changed nets, which no step runs. Why it has no access point is not traced.
-- Build time: one `make signoff` from an empty build folder was estimated at about 10 h 13 min on the machines of runs main-full3 to main-full6 from their stage times, against the plan's five hours. On the machine of run main-full7 the partition and its views took 1 h 28 min and the top's global-route stage 1 h 09 min, of which `repair_design` alone took 34 minutes on one thread (20 s at placement); why repair costs so much more there is not traced, and the whole build's time on this machine is not yet measured.
+- Build time: one `make signoff` from an empty build folder was estimated at about 10 h 13 min on the machines of runs main-full3 to main-full6 from their stage times, against the plan's five hours. On the machine of run main-full7 the partition and its views took 1 h 28 min and the top's global-route stage 1 h 09 min, of which `repair_design` alone took 34 minutes on one thread (20 s at placement; 32 minutes in main-full8); why repair costs so much more there is not traced. The top's detailed route took 2 h 01 min in main-full7 and 45 minutes in main-full8, and the whole build's time on this machine is not yet measured.
 - Verification: the top's mutant `first_sram` stuck at 0 survives, because it changes only the order of a dealer's two waiting requests, which the specification leaves free. The throughput figure is compared after rounding to two decimals, and no run offers a paced beat at the first cycle that host rule 4 allows (`doc/verification.rst`, section "Weaknesses").
 
 The trial scripts in `flow/top/trials` are not part of the build. `clock_pins.tcl` last ran at commit 0bd8354 (run main-full6), `hold_margin.tcl` at 32692a5 (run main-full3) and `pin_access.tcl` at 3d4beff (run main-full4), each on the databases that its run record names.
