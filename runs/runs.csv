@@ -138,3 +138,5 @@ top-p11-place,aec247f with the clock gate clones added to the post-placement hoo
 top-p11-cts,as top-p11-place,dpa_top,tree,29.0,0,4.6,,,,,"2205 hold buffers; hold +10.1 SS"
 top-p11-grt,as top-p11-place,dpa_top,global route,40.0,0,8.4,306,,,,"route_repair.tcl 44 min (repair_design 32); 865 slew and 116 capacitance misses repaired with 1609 buffers; 42 hold buffers; 219 slew pins on the estimate; M2 to M5 5 overflowing edges (19 in main-full7)"
 top-p11-route,as top-p11-place,dpa_top,top detailed route,,,,,0,,,"09:48 to 10:33 at 12 threads beside main-full7's first ECO step; 12 passes (23470 5638 4812 603 187 ... 0); router 2680 s"
+main-full7-eco,993f9ff (resumed at 286612e),dpa_top,"first ECO step (stopped)",,,,,34,,,"08:19 to 10:44 at 12 threads; 1862 cells new, resized or moved, 2587 nets; whole-top route at 34 violations after 22 passes (46831 after the first); stopped when main took the clock gate clones"
+main-full8-route,5ff9cb5 (trial top-p11's build folder),dpa_top,"top detailed route, timing on the first ECO step's extraction",25.7,0,4.0,,0,,,"route of top-p11-route; hold +13.8 SS; 326 slew pins at SS, 118 at FF; worst setup out_ready to the enable of u_merge.u_output_gate's eighth copy"
