@@ -117,9 +117,10 @@ Run main-full8
 Run main-full8 is trial top-p11's build folder carried on as a build of commit 5ff9cb5, whose post-placement hook is the trial's file byte for byte, so the stages' digests still match. Its partition, views and floorplan inputs are main-full7's (unchanged RTL and flow), its top synthesis and every later stage its own. Placement, tree, global route and detailed route are in the section above.
 
 - Timing of the routed top on the first ECO step's extraction (``flow/top/routed_timing.tcl``, excerpt ``runs/excerpts/main-full8-top-route.txt``): setup +25.7 ps at SS and +256.9 ps at FF, hold +13.8 ps at SS and +4.0 ps at FF, 326 pins over the slew limit at SS and 118 at FF, no capacitance miss. The worst setup path runs from ``out_ready`` to the enable of ``u_merge.u_output_gate``'s eighth copy; the ECO step's own summary, with both corners in one session, reads setup +22.9 ps.
-- The first ECO step started at 10:33 at 12 threads. On the extraction it found three clock pins over the 55 ps clock slew (75.7 to 169.1 ps, two of them ``u_merge.up_credit`` registers on the free-running tree) and planned to move the clocks of 73 of the 193 gates, each where the plan brings the gate's group at least 5 ps nearer the mean register arrival (418.4 ps at SS; the farthest group 58.4 ps from it). It made 1,948 cells new, resized or moved, changed 2,857 nets and routes the whole top again.
+- The first ECO step started at 10:33 at 12 threads. On the extraction it found three clock pins over the 55 ps clock slew (75.7 to 169.1 ps, two of them ``u_merge.up_credit`` registers on the free-running tree) and planned to move the clocks of 73 of the 193 gates, each where the plan brings the gate's group at least 5 ps nearer the mean register arrival (418.4 ps at SS; the farthest group 58.4 ps from it). It made 1,948 cells new, resized or moved, changed 2,857 nets and routed the whole top again, without violations after 20 passes (29,541 after the first), done at 11:47.
+- The step's closing extraction reads **setup -376.3 ps** (TNS -1,364.8 ps) and **hold -27.0 ps**, both corners in one session, with 76 slew and 2 capacitance misses and 8 clock pins over 55 ps, up to 107.3 ps, all on ``delaynet_9_clk``. The clock balance moved 73 gates and added 88 delay buffers, and it hung 23 gates on ``delaynet_9_clk`` and 22 on ``delaynet_20_clk``. It has no limit on the gates that one net of the tree takes, and with 193 gates it loaded two nets of the port's delay chain, one of them past the clock slew target at eight pins. The failing paths were not read in this record, so that load is the likely cause, not a traced one. The second ECO step would start from this database. The clock balance needs a fanout limit, or the clones need to be left out of it, before main-full8 goes on.
 
 Not run in this record
 ----------------------
 
-The first ECO step onward, the top's sign-off, flat timing, the clock record and the project's checks on the routed top have not run on the repaired RTL. Whether the detailed router clears the wider overflow, and whether the first ECO step's slew repair closes the setup miss at global route, is open.
+The second and third ECO steps, the final stage, the top's sign-off, flat timing, the clock record and the project's checks on a routed top have not run on the repaired RTL. Main-full8's build folder holds main-full7's partition build as well, so ``make signoff`` there goes on from the top's ECO steps. The first ECO step reruns there once its clock balance changes.

@@ -140,3 +140,4 @@ top-p11-grt,as top-p11-place,dpa_top,global route,40.0,0,8.4,306,,,,"route_repai
 top-p11-route,as top-p11-place,dpa_top,top detailed route,,,,,0,,,"09:48 to 10:33 at 12 threads beside main-full7's first ECO step; 12 passes (23470 5638 4812 603 187 ... 0); router 2680 s"
 main-full7-eco,993f9ff (resumed at 286612e),dpa_top,"first ECO step (stopped)",,,,,34,,,"08:19 to 10:44 at 12 threads; 1862 cells new, resized or moved, 2587 nets; whole-top route at 34 violations after 22 passes (46831 after the first); stopped when main took the clock gate clones"
 main-full8-route,5ff9cb5 (trial top-p11's build folder),dpa_top,"top detailed route, timing on the first ECO step's extraction",25.7,0,4.0,,0,,,"route of top-p11-route; hold +13.8 SS; 326 slew pins at SS, 118 at FF; worst setup out_ready to the enable of u_merge.u_output_gate's eighth copy"
+main-full8-eco,5ff9cb5,dpa_top,"first ECO step, closing extraction",-376.3,-1364.8,-27.0,,0,,,"10:33 to 11:47 at 12 threads; 1948 cells, 2857 nets; whole-top route clean after 20 passes; clock balance moved 73 of 193 gates (88 delay buffers), 23 onto delaynet_9_clk and 22 onto delaynet_20_clk; 8 clock pins over 55 ps up to 107.3; 76 slew, 2 capacitance; both corners in one session"

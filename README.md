@@ -37,7 +37,7 @@ The repaired RTL has no complete layout yet (record `runs/rtl-repair.rst`, rows 
 - Run main-full7 (commit 993f9ff): the top's detailed route ended without violations after 43 passes and 2 h 01 min, and the routed top read **setup -80.4 ps** and **hold -4.6 ps** at SS with 332 pins over the slew limit. The post-placement hook had drawn 936 registers towards their clock gates and piled them along the staging SRAMs' pin edges (design review S20). The run was stopped in its first ECO step.
 - Since commit 5ff9cb5 the hook clones a clock gate whose registers spread too far for one gate. Run main-full8, a build of 5ff9cb5, gives 193 gates with the farthest register 52.8 um from its gate, setup +40.0 ps and 306 overflowing edges at global route (-45.3 ps and 400 in main-full7), and a detailed route without violations in 12 passes and 45 minutes. The routed top reads setup +25.7 ps at SS, hold +13.8 ps at SS and +4.0 ps at FF, and 326 pins over the slew limit at SS (`runs/excerpts/main-full8-top-route.txt`; picture of the routed top with fill, made as `make pictures` makes the README's, `runs/excerpts/main-full8-top-route.png`).
 
-The first ECO step of main-full8 is under way (below, "Open items"). The later ECO steps, the top's sign-off, flat timing, the clock record and the project's checks on a routed top have not run on the repaired RTL.
+Main-full8's first ECO step routed the top again without violations. Its clock balance then hung 23 and 22 of the 193 gates on two nets of the port's delay chain, and the step's closing extraction reads setup **-376.3 ps** and hold **-27.0 ps**, with 8 clock pins of the first net over the clock slew target. The failing paths were not read (below, "Open items"). The later ECO steps, the top's sign-off, flat timing, the clock record and the project's checks on a routed top have not run on the repaired RTL.
 
 Figures of the last complete build, run main-full6 (`make signoff` resumed on run main-full5's build folder at commit e7adfa5, RTL and flow as at 3d4beff except for the top's second ECO step of 740c5b6; record `runs/top-hold-margin.rst`, rows in `runs/runs.csv`, excerpts `runs/excerpts/main-full6-*`). They are of the RTL before the three repairs.
 
@@ -64,7 +64,7 @@ The cell counts are the specification's estimates and stay off: six lanes are ne
 
 ## Open items
 
-- Layout of the repaired RTL: run main-full8 must go on from the top's first ECO step through the other ECO steps, sign-off, flat timing, the clock record and the project's own checks (`make signoff` in its build folder resumes there).
+- Layout of the repaired RTL: the first ECO step's clock balance (`flow/top/clock_balance.tcl`) needs a limit on the gates that one tree net takes, or must leave the gate copies out. Main-full8 must then go on from that step through the other ECO steps, sign-off, flat timing, the clock record and the project's own checks (`make signoff` in its build folder resumes there).
 - Slew at the top (the row in `signoff/pending`): 24 pins over the limit at SS in main-full6, all but two at repeater inputs. Four stand in the centre of the top at the ends of wires that the router took far from the straight line, and four in the channel between `u_part0` and `u_part1` at the ends of links over `u_part1` whose repeaters are 160 to 167 um apart. Each of the top ECO's first two steps routes every signal net again and lays new detours, and no repair follows the last route, so the misses need routing room in the centre and a repeater pitch that the links' routed wire bears.
 - FF skew margin: 11.0 ps in main-full6, of which 7 to 8 ps is the lag of `u_part2`'s and `u_part3`'s clock pins. It was traced to the east trunk branch leaving M6 in the north strip. Commit 1cd2b58 gives both trunk branches M6 and M7 guides in each ECO step and has not yet been through a complete build.
 - The DRT-1231 pin (`u_assign.g_entry[59].entry_code[3]$_DFF_P_/SE`, north of the staging SRAMs) stops only routes of the changed nets, which no step runs. Why it has no access point is not traced.
