@@ -77,10 +77,8 @@ proc summary {label} {
 }
 
 extract 5_eco_before
-set balance [balance_plan]
 set clock_misses [summary "before"]
-set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $clock_misses \
-  + [llength $balance]}]
+set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + $clock_misses}]
 if {[worst_slack -min] < 0} {
   incr misses
 }
@@ -88,7 +86,7 @@ if {[worst_slack -max] < 0} {
   incr misses
 }
 if {$misses == 0} {
-  puts "ECO: no slew, capacitance, clock slew, setup or hold miss and no clock gate to move; the routed database is kept"
+  puts "ECO: no slew, capacitance, clock slew, setup or hold miss; the routed database is kept"
   file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_4_eco.odb
   orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
   puts "ECO done"
@@ -99,15 +97,12 @@ set before [cells_before]
 remove_fillers
 global_route -start_incremental
 
-# CLOCK GATES (flow/top/clock_balance.tcl), before the repairs, which then see the new arrivals. The
-# moves leave nets marked for a parasitics update, on which repair_design stops (EST-0104, trial
-# top-balance1), so the estimate is made again after them and the extraction read over it, which
-# leaves the moved clock pins without wire of their own until the closing extraction.
-foreach name [balance_apply $balance] {
-  dict unset before $name
-}
+# STAGING SRAM CLOCKS (flow/top/clock_balance.tcl), before the repairs, which then see the new
+# arrivals. A new buffer leaves nets marked for a parasitics update, on which repair_design stops
+# (EST-0104, trial top-balance1), so the estimate is made again after them and the extraction read
+# over it, which leaves the new clock nets without wire of their own until the closing extraction.
 set sram_buffers [balance_srams]
-if {[llength $balance] > 0 || $sram_buffers > 0} {
+if {$sram_buffers > 0} {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_eco_before.spef
