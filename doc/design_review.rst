@@ -79,7 +79,7 @@ Plan cases
 Cases from the requirements
 ---------------------------
 
-A later reading of the plan against the requirements found five more cases, and the top's gate-level simulation a sixth. The fix column gives the way the design answers each of them. Cases S17 to S19 were found after the RTL freeze by tests at the ports of ``dpa_top`` against the interface.
+A later reading of the plan against the requirements found five more cases, and the top's gate-level simulation a sixth. The fix column gives the way the design answers each of them. Cases S17 to S19 and S21 were found after the RTL freeze by tests at the ports of ``dpa_top`` against the interface.
 
 .. list-table::
    :header-rows: 1
@@ -190,3 +190,8 @@ A later reading of the plan against the requirements found five more cases, and 
      - high
      - A gate whose registers cannot all stand within the reach of one point, or stand on both sides of an SRAM, is cloned after global placement, its registers split in halves along their longer extent down to groups of 32 until each group fits, each copy on the same clock, enable and test enable. Trial top-p11: nine gates into 48 copies, 377 registers drawn, the edge bins 58 to 81% at placement, global route at setup +40.0 ps with 306 overflowing edges, and a detailed route without violations in 12 passes and 45 minutes.
      - ``make gate-spread-check`` in CI over every gate and copy, and the top's detailed route and sign-off in the next complete build.
+   * - S21
+     - A data beat in the input's port register took its slot from the assignment table, corrected for an assign applied at the head but not for an assign of its own stream still waiting in the tail register ahead of it. Behind a beat waiting at the head, such a beat lowered the bits of the streams on its stream's old slot, and the bits of its new slot stayed high until the assign reached the head (about 200 cycles in the case found). The beat itself was routed right, because its entry is corrected again in the tail register.
+     - medium
+     - A data beat in the port register takes the entry that an assign of the same stream in the tail register will write, ahead of the table and the head (RTL change after the freeze, for this reason).
+     - ``two_programs`` run, last part: an assign and the only beat of a stream taken behind a waiting beat, with the bit of the new slot's idle stream held low from the beat's third cycle.

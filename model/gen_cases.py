@@ -751,6 +751,26 @@ def case_two_programs():
     for slot in others:
         work.append(case.stream_steps(streams[slot], csv_data(case.rng, 600)))
     case.interleave(work)
+
+    # Stream 13 moves from the idle slot 0.3.1 onto slot 0.0.0 of stream 11, which sends nothing.
+    # Its assign and its only beat are taken behind the waiting last beat of stream 20, so the
+    # beat sits in the port register while the assign is still in the tail register. The flag of
+    # 11 must fall for that beat through the same wait. Both clears go first, so they overlap.
+    case.quiesce()
+    for lane in (0, 1):
+        case.clear(0, lane)
+    for lane in (0, 1):
+        case.load(0, lane, append_program(), clear=False)
+    case.assign(13, m.slot_index(0, 3, 1))
+    case.start(shared, 0)
+    case.start(busy, 0)
+    case.quiesce(minimum=300)
+    data = random_data(case.rng, 128)
+    first = case.data_beat(20, data[:64], False, flags=0)
+    case.data_beat(20, data[64:], True, flags=0)
+    case.assign(13, shared)
+    behind = case.data_beat(13, random_data(case.rng, 30), True, flags=0)
+    case.watch_flag(11, behind, first, 32)
     return case
 
 

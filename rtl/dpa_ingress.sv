@@ -80,6 +80,12 @@ module dpa_ingress
     return {group, member};
   endfunction
 
+  // The table entry that an assign beat writes: {valid, partition, lane, slot}. An entry naming a
+  // lane beyond LANES is written as not valid.
+  function automatic logic [6:0] assign_code(logic [511:0] data);
+    return {data[21] && int'(data[8:6]) < LANES, data[5:4], data[8:6], data[9]};
+  endfunction
+
   // PORT REGISTERS
   logic         take;
   logic         port_clk;
@@ -140,18 +146,6 @@ module dpa_ingress
     end
   end
 
-  // An assign beat at the head takes effect in the same cycle for the beats behind it, here and
-  // in the tail register.
-  always_comb begin
-    port_entry = assign_entries[port_dest[5:0]];
-    if (assign_write && assign_stream == port_dest[5:0]) begin
-      port_entry = assign_entry;
-    end
-    if (port_class != BEAT_DATA) begin
-      port_entry = {1'b0, port_data[5:4], 4'd0};
-    end
-  end
-
   // SKID BUFFER
   logic         head_leave;
   logic         head_valid;
@@ -192,6 +186,22 @@ module dpa_ingress
     tail_entry_now = tail_entry;
     if (assign_write && assign_stream == tail_stream && tail_class == BEAT_DATA) begin
       tail_entry_now = assign_entry;
+    end
+  end
+
+  // An assign beat at the head takes effect in the same cycle for the beats behind it, here and
+  // in the tail register. An assign waiting in the tail register is newer than the head's, so a
+  // data beat of its stream in the port register already takes the entry that it will write.
+  always_comb begin
+    port_entry = assign_entries[port_dest[5:0]];
+    if (assign_write && assign_stream == port_dest[5:0]) begin
+      port_entry = assign_entry;
+    end
+    if (tail_valid && tail_class == BEAT_ASSIGN && tail_data[15:10] == port_dest[5:0]) begin
+      port_entry = assign_code(tail_data);
+    end
+    if (port_class != BEAT_DATA) begin
+      port_entry = {1'b0, port_data[5:4], 4'd0};
     end
   end
 
@@ -303,13 +313,9 @@ module dpa_ingress
   assign write_last = head_last;
   assign write_data = head_data;
 
-  // An entry naming a lane beyond LANES is written as not valid.
   assign assign_write = head_valid && head_class == BEAT_ASSIGN;
   assign assign_stream = head_data[15:10];
-  assign assign_entry = {head_data[21] && int'(head_data[8:6]) < LANES,
-                         head_data[5:4],
-                         head_data[8:6],
-                         head_data[9]};
+  assign assign_entry = assign_code(head_data);
 
   // SLOT FREE FLAGS
   // Each stream keeps its own copy of its slot's full flag. A staging write marks every stream of
