@@ -1,7 +1,7 @@
 RTL repairs after the freeze: one-cycle reset, aligned streams, slot flags
 ==========================================================================
 
-Three defects of the top's RTL were found by tests at the ports of ``dpa_top`` against the interface. Each now has a bench run that fails on the RTL of commit 0bd8354 and passes on commit bdc89b9 (design review S17 to S19). The partition's RTL is unchanged, so its build and views are not affected.
+Four defects of the top's RTL were found by tests at the ports of ``dpa_top`` against the interface. The first three have bench runs that fail on the RTL of commit 0bd8354 and pass on commit bdc89b9 (design review S17 to S19), and the fourth, a further case of the slot flags, one that fails on bdc89b9 and passes on c0de6eb (S21). The partition's RTL is unchanged, so its build and views are not affected.
 
 One-cycle reset
 ---------------
@@ -23,6 +23,8 @@ Slot flags
 ``in_slot_free`` cleared only the sending stream's bit for a data beat still in the port, head or tail register. The slot's other host streams were marked busy at the staging write, and an assign beat counted only when applied at the head. Up to two beats wait behind a beat that cannot proceed, so a beat for a shared slot could sit in the input for tens of cycles with the other streams of that slot showing free.
 
 A data beat in any of the three registers now clears the bit of every stream assigned to its slot, and an assign beat there the bit of the stream it names. Host rule 4 counts any data beat for the stream's slot and an assign of the stream.
+
+A data beat in the port register took its slot from the assignment table, corrected for an assign applied at the head in the same cycle but not for an assign of its own stream still in the tail register ahead of it. Behind a beat waiting at the head, an assign of stream 13 onto slot 0.0.0 and then stream 13's only beat were taken. The beat lowered the bits of its stream's old slot (0.3.1), and ``in_slot_free[11]``, whose stream is on slot 0.0.0, stayed high until the assign reached the head. The beat itself was routed right, because its entry is corrected again in the tail register. Since commit c0de6eb the port beat takes the entry that an assign of its own stream in the tail register will write, ahead of the table and the head.
 
 Bench runs
 ----------
@@ -48,6 +50,8 @@ Sign-off runs of lock, design and bench at the top (``make bench``). The failing
    * - all twelve
      - 9 of 12 pass
      - 12 of 12 pass at both levels, 8.6 s of simulation at the top
+
+The last part of ``two_programs`` was added with commit c0de6eb. On the RTL of bdc89b9 it fails with ``in_slot_free[11] high in 27 cycles from 7172 to 7198, while its slot cannot take a beat``, and every other run passes. On c0de6eb every run passes at both levels (``make bench``, 15 of 15 items each), with the workload still at 24 bytes a cycle and ``two_programs`` at 7,662 cycles.
 
 The reset case was also generated with r = 2, where it passes on the old RTL, so the run depends on the one-cycle reset. It stops at the bench's limit of 20 errors on the old RTL, near the sixth reset, so the hang that a stale credit pulse can cause is not reached there.
 
@@ -118,7 +122,33 @@ Run main-full8 is trial top-p11's build folder carried on as a build of commit 5
 
 - Timing of the routed top on the first ECO step's extraction (``flow/top/routed_timing.tcl``, excerpt ``runs/excerpts/main-full8-top-route.txt``): setup +25.7 ps at SS and +256.9 ps at FF, hold +13.8 ps at SS and +4.0 ps at FF, 326 pins over the slew limit at SS and 118 at FF, no capacitance miss. The worst setup path runs from ``out_ready`` to the enable of ``u_merge.u_output_gate``'s eighth copy; the ECO step's own summary, with both corners in one session, reads setup +22.9 ps.
 - The first ECO step started at 10:33 at 12 threads. On the extraction it found three clock pins over the 55 ps clock slew (75.7 to 169.1 ps, two of them ``u_merge.up_credit`` registers on the free-running tree) and planned to move the clocks of 73 of the 193 gates, each where the plan brings the gate's group at least 5 ps nearer the mean register arrival (418.4 ps at SS; the farthest group 58.4 ps from it). It made 1,948 cells new, resized or moved, changed 2,857 nets and routed the whole top again, without violations after 20 passes (29,541 after the first), done at 11:47.
-- The step's closing extraction reads **setup -376.3 ps** (TNS -1,364.8 ps) and **hold -27.0 ps**, both corners in one session, with 76 slew and 2 capacitance misses and 8 clock pins over 55 ps, up to 107.3 ps, all on ``delaynet_9_clk``. The clock balance moved 73 gates and added 88 delay buffers, and it hung 23 gates on ``delaynet_9_clk`` and 22 on ``delaynet_20_clk``. It has no limit on the gates that one net of the tree takes, and with 193 gates it loaded two nets of the port's delay chain, one of them past the clock slew target at eight pins. The failing paths were not read in this record, so that load is the likely cause, not a traced one. The second ECO step would start from this database. The clock balance needs a fanout limit, or the clones need to be left out of it, before main-full8 goes on.
+- The step's closing extraction reads **setup -376.3 ps** (TNS -1,364.8 ps) and **hold -27.0 ps**, both corners in one session, with 76 slew and 2 capacitance misses and 8 clock pins over 55 ps, up to 107.3 ps, all on ``delaynet_9_clk``. The clock balance had moved 73 gates and added 88 delay buffers, and it hung 23 gates on ``delaynet_9_clk`` and 22 on ``delaynet_20_clk``.
+
+The failing paths were read afterwards, on the step's database and closing extraction at SS (``flow/top/routed_timing.tcl``). The worst setup path runs from ``u_merge.g_receive[2].receive_word[118]`` to ``u_merge.out_data[374]`` through ``hold9258``, a hold buffer that the step added, which drives 47.9 fF at a 1,145 ps slew. Its launching clock arrives at 509.4 ps and its capturing clock at 383.3 ps, so the capturing register sees its clock 126 ps before the launching one. The gate groups were then read on both extractions (the reads of ``flow/top/trials/gate_groups.tcl``, excerpt ``runs/excerpts/main-full8-eco-gate-groups.txt``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - at SS
+     - route stage
+     - after the first ECO step
+   * - mean register arrival
+     - 418.4 ps
+     - 427.9 ps
+   * - farthest gate group from the mean
+     - 58.4 ps
+     - 59.1 ps
+   * - moved groups against their plans
+     - (planned within 14.6 ps)
+     - -14.2 to +52.5 ps off, mean +11.9 ps
+   * - worst gate clock pin slew
+     - 75.7 ps
+     - 110.0 ps (``delaynet_9_clk``)
+
+The two copies of ``u_merge.g_receive[2]`` and ``[3]``'s gates that were moved onto ``delaynet_3_clk``, planned at -6.5 and -9.1 ps, ended at +43.1 and +43.4 ps, because their clock pins came no earlier (370.2 ps before, 367.6 ps after) although the plan counted 82.7 ps saved. The entry gates of ``u_assign`` moved onto ``delaynet_9_clk`` ended up to 48.4 ps over their plans, and three gate copies on that net took clock edges of 107 to 110 ps. A plan takes each move alone, on the net delays read before any move and with no wire for the moved pin. The same plan made on the route stage's database with every net estimated from placement (``flow/top/trials/balance_estimate.tcl``) moves 70 gates and brings the farthest group from 53.3 to 22.9 ps there, so the estimate does not foresee what the routed wires of the moved pins do.
+
+The route stage's tree already held setup and hold with the groups as routed, and the balance gained nothing on the routed top. Since commit 5d0e0e1 the first ECO step no longer moves clock gates, and only the staging SRAMs' balance stays. The gate balance is kept outside the build as ``flow/top/trials/clock_gate_balance.tcl`` (it last ran at commit 67e0d55, in this step). The first ECO step of main-full8 was run again as a build of 5d0e0e1 (below).
 
 Not run in this record
 ----------------------
