@@ -106,12 +106,28 @@ proc place_and_route {before label scope} {
   }
   puts "ECO $label: $changed cells new, resized or moved, $removed removed; [dict size $nets] nets changed"
 
-  # Changed links over the partitions are held on M6 and M7 (flow/top/long_links.tcl).
+  # Changed links over the partitions are held on M6 and M7 (flow/top/long_links.tcl). Changed clock
+  # nets below the trunk are routed on every layer, typed as signals for the global route, because
+  # held on the clock layers beside those links they detoured: in run main-full8, delaynet_3_clk went
+  # from 140 to 380 um of M6 and M7 and its seven leaf buffers' inputs from 115 to 524 ps of slew,
+  # which set the first step's worst setup (-118.8 ps) and hold (-188.8 ps) paths.
   set held [hold_long_links [dict values $nets]]
   puts "ECO $label: [llength $held] changed links over the partitions held on M6 and M7"
+  set freed {}
+  foreach net [dict values $nets] {
+    set name [$net getName]
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [string match clk_tap_* $name] || \
+        [string match clk_trunk_* $name] || $net in $held} continue
+    $net setSigType SIGNAL
+    lappend freed $net
+  }
+  puts "ECO $label: [llength $freed] changed clock nets routed on every layer"
   global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_${label}.rpt
   release_long_links $held
+  foreach net $freed {
+    $net setSigType CLOCK
+  }
   if {$scope eq "all"} {
     take_off_all_wires $label
   }
