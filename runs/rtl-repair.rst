@@ -150,6 +150,47 @@ The two copies of ``u_merge.g_receive[2]`` and ``[3]``'s gates that were moved o
 
 The route stage's tree already held setup and hold with the groups as routed, and the balance gained nothing on the routed top. Since commit 5d0e0e1 the first ECO step no longer moves clock gates, and only the staging SRAMs' balance stays. The gate balance is kept outside the build as ``flow/top/trials/clock_gate_balance.tcl`` (it last ran at commit 67e0d55, in this step). The first ECO step of main-full8 was run again as a build of 5d0e0e1 (below).
 
+First ECO step again, without gate moves
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Main-full8's first ECO step was run again as a build of commit 5d0e0e1, on the same route (13:03 to 13:59 at 12 threads). The step found the same three clock pins over 55 ps and gave each a copy of its driver, placed at the far pin and fed from the driver's own input. It changed 2,343 nets, routed the whole top again without violations, and its closing extraction reads **setup -116.4 ps** and **hold -188.8 ps**, with 46 slew misses and one clock pin at 56.0 ps (excerpt ``runs/excerpts/main-full8-eco-5d0e0e1.txt``).
+
+Both worst paths come from one net. The copy for ``u_merge.g_receive[3]``'s gate hangs on ``delaynet_3_clk``, which also feeds seven leaf buffers of the register tree. The net came out of the step's detailed route at 380 um of M6 and M7, against 140 um before the step, and its leaf buffers' inputs read 520 to 527 ps of slew (83 to 115 ps before). The registers behind them are clocked up to 672 ps at SS, so a path from ``u_part2`` into ``u_merge.g_receive[2]`` misses hold by 188.8 ps and one from ``u_merge.out_data[297]`` to its output misses setup. The copies' other feed net, ``clknet_2_2_0_clk_regs``, went from 28 to 213 um.
+
+The ECO holds every clock net to M6 and M7 in its global route, where the changed links over the partitions are held too. On this route stage's database, a global route of the step's changed nets (trial, script not kept) gives ``delaynet_3_clk`` 152 um on M6 and M7, and 154 um with 84 um of it on M2 to M5 once the net is typed as a signal, so the detour arose in the detailed route. Since commit 9b00817 the ECO types changed clock nets below the trunk as signals for its global route, so that their guides reach the lower metals. This is not yet shown to remove the detour; the first ECO step of run main-full9 is the first to run with it.
+
+Run main-full9
+--------------
+
+Run main-full9 is the layout of the four repairs together, a build of commit c0de6eb from the top's synthesis on. Its partition build and views are main-full8's, copied in, since the partition's RTL and flow are unchanged and their digests match. Each stage ran at its pinned thread count, beside the stages of main-full8 named above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - stage (at SS unless named)
+     - main-full8 (5ff9cb5)
+     - main-full9 (c0de6eb)
+     - note
+   * - synthesis
+     - 29,177 cells
+     - 28,798 cells
+     - 
+   * - placement
+     - setup +142.0 ps, 48 copies (193 gates), 377 registers drawn
+     - setup +212.1 ps, 46 copies (191 gates), 400 registers drawn
+     - ideal clock
+   * - tree
+     - setup +29.0 ps, hold +10.1 ps (SS) and +4.6 ps (FF), 2,205 hold buffers
+     - setup +41.8 ps, hold +11.6 ps (SS) and +8.1 ps (FF), 2,157 hold buffers
+     - 
+   * - global route
+     - setup +40.0 ps, hold +10.2 ps (SS) and +8.4 ps (FF), 306 overflowing edges
+     - setup +37.5 ps, hold +10.5 ps (SS) and +3.8 ps (FF), 431 overflowing edges (423 on M6 and M7)
+     - main-full9: 53 min, ``repair_design`` 31 min
+
+The detailed route started at 14:19 at 12 threads.
+
 Not run in this record
 ----------------------
 

@@ -141,3 +141,7 @@ top-p11-route,as top-p11-place,dpa_top,top detailed route,,,,,0,,,"09:48 to 10:3
 main-full7-eco,993f9ff (resumed at 286612e),dpa_top,"first ECO step (stopped)",,,,,34,,,"08:19 to 10:44 at 12 threads; 1862 cells new, resized or moved, 2587 nets; whole-top route at 34 violations after 22 passes (46831 after the first); stopped when main took the clock gate clones"
 main-full8-route,5ff9cb5 (trial top-p11's build folder),dpa_top,"top detailed route, timing on the first ECO step's extraction",25.7,0,4.0,,0,,,"route of top-p11-route; hold +13.8 SS; 326 slew pins at SS, 118 at FF; worst setup out_ready to the enable of u_merge.u_output_gate's eighth copy"
 main-full8-eco,5ff9cb5,dpa_top,"first ECO step, closing extraction",-376.3,-1364.8,-27.0,,0,,,"10:33 to 11:47 at 12 threads; 1948 cells, 2857 nets; whole-top route clean after 20 passes; clock balance moved 73 of 193 gates (88 delay buffers), 23 onto delaynet_9_clk and 22 onto delaynet_20_clk; 8 clock pins over 55 ps up to 107.3; 76 slew, 2 capacitance; both corners in one session"
+main-full8-eco2,5d0e0e1 (main-full8's build folder),dpa_top,"first ECO step again without gate moves, closing extraction",-118.8,-133.4,-166.4,,0,,,"13:03 to 13:59 at 12 threads; 1649 cells, 2343 nets; three clock slew copies; delaynet_3_clk routed 380 um on M6 and M7 (140 before), leaf buffer inputs 520 to 527 ps; hold -188.8 SS; 46 slew pins at SS; routed_timing.tcl one corner a session"
+main-full9-place,c0de6eb,dpa_top,placed,212.1,0,-15.4,,,,,"28798 cells in synthesis; 46 clock gate copies (191 gates), 400 registers drawn; hold before the tree"
+main-full9-cts,c0de6eb,dpa_top,tree,41.8,0,8.1,,,,,"2157 hold buffers; hold +11.6 SS"
+main-full9-grt,c0de6eb,dpa_top,global route,37.5,0,3.8,431,,,,"53 min (repair_design 1842 s): 971 slew misses repaired with 1736 buffers, 52 hold buffers; hold +10.5 SS; M6 200 and M7 223 overflowing edges, M2 to M5 8"

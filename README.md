@@ -2,7 +2,7 @@
 
 Ampthill-DPA is the raw-data parse and decode engine of an analytics accelerator, in ASAP7 at 850 MHz (1176 ps at SS, 0.63 V, 100 C). Host data arrives as 512-bit beats, is staged in two input SRAMs and dealt in 128-bit segments to four copies of one hardened partition. Each partition runs six lanes, and each lane interleaves two streams (CSV, JSON or compressed blocks) through a two-cycle transition loop on its own 256x64 table SRAM, retiring one state transition per cycle. Field chunks come back packed in 128-bit words and leave through two output SRAMs as 512-bit beats. At 8-bit symbols the engine takes 24 bytes per cycle (20.4 GB/s).
 
-**Main is not signed off.** Its RTL carries three repairs of the top level (commits b7e11e2, 178a9c9 and bdc89b9, below) that have not yet been through a complete layout. The last complete build, run main-full6, is of the RTL before them. There `dpa_partition` gives SIGNOFF PASS, and `dpa_top` gives SIGNOFF OPEN on one group, electrical, with 24 data pins over the 320 ps slew limit at SS. Flat timing, the clock record and the project's own checks pass on that build. Release 1.0 (commit 1fc7f15) is not signed off either, and its notes are in `doc/release.rst`.
+**Main is not signed off.** Its RTL carries four repairs of the top level (commits b7e11e2, 178a9c9, bdc89b9 and c0de6eb, below) that have not yet been through a complete layout. The last complete build, run main-full6, is of the RTL before them. There `dpa_partition` gives SIGNOFF PASS, and `dpa_top` gives SIGNOFF OPEN on one group, electrical, with 24 data pins over the 320 ps slew limit at SS. Flat timing, the clock record and the project's own checks pass on that build. Release 1.0 (commit 1fc7f15) is not signed off either, and its notes are in `doc/release.rst`.
 
 ![Top level after routing](doc/images/dpa_top.png)
 
@@ -12,20 +12,21 @@ The top level after detailed routing, the three ECO steps and the final stage (r
 
 ### RTL and testbench
 
-The RTL is frozen (see the specification, section "RTL freeze"). After the freeze it has the partition's reset fix of commit 5db74b4, the simulation-only latency check in the top, and three repairs of the top, each with a bench run that fails on the RTL before it (record `runs/rtl-repair.rst`, design review S17 to S19):
+The RTL is frozen (see the specification, section "RTL freeze"). After the freeze it has the partition's reset fix of commit 5db74b4, the simulation-only latency check in the top, and four repairs of the top, each with a bench run that fails on the RTL before it (record `runs/rtl-repair.rst`, design review S17 to S19 and S21):
 
 - b7e11e2: a reset of one cycle now resets the top and the partitions at the same edge. Before, the top took the partitions' pre-reset credit pulses and up-link words, offered stale chunks and could hang.
 - 178a9c9: each dealer holds a read request for each input SRAM. Before, 48 streams started together settled at 21.9 bytes a cycle.
 - bdc89b9: `in_slot_free` falls for every stream of a slot while a beat for that slot, or an assign, still waits in the input.
+- c0de6eb: a data beat taken right behind an assign of its own stream lowers the flags of its new slot while the assign still waits in the input. Before, it lowered those of its stream's old slot.
 
 | check | limit | result | run |
 |---|---|---|---|
-| bench runs | every run passes | 12 of 12 at both levels, 10.3 s of simulation at the top | `make bench` at 01dc26a |
-| throughput, workload run | at least 24 bytes a cycle | 24.00 (23.9965 over the aligned streams' steady window) | `make bench` at 01dc26a |
+| bench runs | every run passes | 12 of 12 at both levels | `make bench` at c0de6eb |
+| throughput, workload run | at least 24 bytes a cycle | 24.00 | `make bench` at c0de6eb |
 | field latency without backpressure | at most 9 cycles from the packed word filling | 3 cycles at worst over 51,169 words | `make bench` at 01dc26a |
 | coverage | 90% of lines and branches | 100% of lines and branches at both levels | sign-off coverage runs at 993f9ff |
-| mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 18 of 20; partition 30 of 30 and 20 of 20 | integration check (`make ci`) at 01dc26a |
-| four-state reset check | no control output unknown after reset | passes from cycle 3 | `make xcheck` at 01dc26a |
+| mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 18 of 20; partition 30 of 30 and 20 of 20 | integration check (`make ci`) at 826b0d2 |
+| four-state reset check | no control output unknown after reset | passes from cycle 3 | `make xcheck` in the integration check at 826b0d2 |
 
 The top's three surviving mutants are described in `doc/verification.rst` (section "Mutants"), with the bench's known weaknesses.
 
@@ -34,10 +35,13 @@ The top's three surviving mutants are described in `doc/verification.rst` (secti
 The repaired RTL has no complete layout yet (record `runs/rtl-repair.rst`, rows in `runs/runs.csv`):
 
 - `dpa_partition`: SIGNOFF PASS at commit 286612e (setup +129.4 ps at SS, hold +9.2 ps at FF, 43.4 mW), as in main-full6, since its RTL and flow are unchanged.
-- Run main-full7 (commit 993f9ff): the top's detailed route ended without violations after 43 passes and 2 h 01 min, and the routed top read **setup -80.4 ps** and **hold -4.6 ps** at SS with 332 pins over the slew limit. The post-placement hook had drawn 936 registers towards their clock gates and piled them along the staging SRAMs' pin edges (design review S20). The run was stopped in its first ECO step.
-- Since commit 5ff9cb5 the hook clones a clock gate whose registers spread too far for one gate. Run main-full8, a build of 5ff9cb5, gives 193 gates with the farthest register 52.8 um from its gate, setup +40.0 ps and 306 overflowing edges at global route (-45.3 ps and 400 in main-full7), and a detailed route without violations in 12 passes and 45 minutes. The routed top reads setup +25.7 ps at SS, hold +13.8 ps at SS and +4.0 ps at FF, and 326 pins over the slew limit at SS (`runs/excerpts/main-full8-top-route.txt`; picture of the routed top with fill, made as `make pictures` makes the README's, `runs/excerpts/main-full8-top-route.png`).
+- Run main-full7 (commit 993f9ff, three repairs): the post-placement hook drew 936 registers towards their clock gates and piled them along the staging SRAMs' pin edges (design review S20). The detailed route took 43 passes and 2 h 01 min, and the routed top read **setup -80.4 ps** at SS. Since commit 5ff9cb5 the hook clones a clock gate whose registers spread too far for one gate.
+- Run main-full8 (commit 5ff9cb5, three repairs): 193 gates, a detailed route without violations in 12 passes and 45 minutes, and a routed top at setup +25.7 ps and hold +13.8 ps at SS, hold +4.0 ps at FF, with 326 pins over the slew limit at SS (`runs/excerpts/main-full8-top-route.txt`, picture `runs/excerpts/main-full8-top-route.png`). Its first ECO step failed twice:
+  - at 67e0d55 the step's clock gate balance moved 73 gates, whose groups ended up to 52.5 ps off their plans once routed, and the step read **setup -376.3 ps** and **hold -27.0 ps**. Since commit 5d0e0e1 the step leaves the gate groups as routed (`runs/excerpts/main-full8-eco-gate-groups.txt`);
+  - at 5d0e0e1 a clock slew copy changed `delaynet_3_clk`, whose detailed route came out at 380 um of M6 and M7 (140 um before), and the step read **setup -116.4 ps** and **hold -188.8 ps** (`runs/excerpts/main-full8-eco-5d0e0e1.txt`). Since commit 9b00817 changed clock nets below the trunk are routed on every layer. That change has not yet been through a first ECO step.
+- Run main-full9 (commit c0de6eb, all four repairs, build folder kept outside the repository) reached global route at setup +37.5 ps, hold +10.5 ps at SS and +3.8 ps at FF, with 431 overflowing edges, 423 of them on M6 and M7.
 
-Main-full8's first ECO step routed the top again without violations. Its clock balance then hung 23 and 22 of the 193 gates on two nets of the port's delay chain, and the step's closing extraction reads setup **-376.3 ps** and hold **-27.0 ps**, with 8 clock pins of the first net over the clock slew target. The failing paths were not read (below, "Open items"). The later ECO steps, the top's sign-off, flat timing, the clock record and the project's checks on a routed top have not run on the repaired RTL.
+The ECO steps, the top's sign-off, flat timing, the clock record and the project's checks on a routed top have not run on the repaired RTL.
 
 Figures of the last complete build, run main-full6 (`make signoff` resumed on run main-full5's build folder at commit e7adfa5, RTL and flow as at 3d4beff except for the top's second ECO step of 740c5b6; record `runs/top-hold-margin.rst`, rows in `runs/runs.csv`, excerpts `runs/excerpts/main-full6-*`). They are of the RTL before the three repairs.
 
@@ -64,14 +68,14 @@ The cell counts are the specification's estimates and stay off: six lanes are ne
 
 ## Open items
 
-- Layout of the repaired RTL: the first ECO step's clock balance (`flow/top/clock_balance.tcl`) needs a limit on the gates that one tree net takes, or must leave the gate copies out. Main-full8 must then go on from that step through the other ECO steps, sign-off, flat timing, the clock record and the project's own checks (`make signoff` in its build folder resumes there).
+- Layout of the repaired RTL: run main-full9 must go on through the three ECO steps, sign-off of both levels, flat timing, the clock record and the project's own checks (`make signoff` in its build folder resumes there). The first ECO step's handling of changed clock nets (commit 9b00817) is unproven.
 - Slew at the top (the row in `signoff/pending`): 24 pins over the limit at SS in main-full6, all but two at repeater inputs. Four stand in the centre of the top at the ends of wires that the router took far from the straight line, and four in the channel between `u_part0` and `u_part1` at the ends of links over `u_part1` whose repeaters are 160 to 167 um apart. Each of the top ECO's first two steps routes every signal net again and lays new detours, and no repair follows the last route, so the misses need routing room in the centre and a repeater pitch that the links' routed wire bears.
 - FF skew margin: 11.0 ps in main-full6, of which 7 to 8 ps is the lag of `u_part2`'s and `u_part3`'s clock pins. It was traced to the east trunk branch leaving M6 in the north strip. Commit 1cd2b58 gives both trunk branches M6 and M7 guides in each ECO step and has not yet been through a complete build.
 - The DRT-1231 pin (`u_assign.g_entry[59].entry_code[3]$_DFF_P_/SE`, north of the staging SRAMs) stops only routes of the changed nets, which no step runs. Why it has no access point is not traced.
 - Build time: one `make signoff` from an empty build folder was estimated at about 10 h 13 min on the machines of runs main-full3 to main-full6 from their stage times, against the plan's five hours. On the machine of run main-full7 the partition and its views took 1 h 28 min and the top's global-route stage 1 h 09 min, of which `repair_design` alone took 34 minutes on one thread (20 s at placement; 32 minutes in main-full8); why repair costs so much more there is not traced. The top's detailed route took 2 h 01 min in main-full7 and 45 minutes in main-full8, and the whole build's time on this machine is not yet measured.
 - Verification: the top's mutant `first_sram` stuck at 0 survives, because it changes only the order of a dealer's two waiting requests, which the specification leaves free. The throughput figure is compared after rounding to two decimals, and no run offers a paced beat at the first cycle that host rule 4 allows (`doc/verification.rst`, section "Weaknesses").
 
-The trial scripts in `flow/top/trials` are not part of the build. `clock_pins.tcl` last ran at commit 0bd8354 (run main-full6), `hold_margin.tcl` at 32692a5 (run main-full3) and `pin_access.tcl` at 3d4beff (run main-full4), each on the databases that its run record names.
+The trial scripts in `flow/top/trials` are not part of the build. `clock_pins.tcl` last ran at commit 0bd8354 (run main-full6), `hold_margin.tcl` at 32692a5 (run main-full3) and `pin_access.tcl` at 3d4beff (run main-full4), each on the databases that its run record names. `clock_gate_balance.tcl` is the first ECO step's gate balance, which last ran in that step at commit 67e0d55 (run main-full8), and `gate_groups.tcl` and `balance_estimate.tcl` ran at 826b0d2 on main-full8's databases.
 
 ## Building
 
