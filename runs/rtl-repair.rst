@@ -189,11 +189,11 @@ Run main-full9 is the layout of the four repairs together, a build of commit c0d
      - setup +37.5 ps, hold +10.5 ps (SS) and +3.8 ps (FF), 431 overflowing edges (423 on M6 and M7)
      - main-full9: 53 min, ``repair_design`` 31 min
 
-The detailed route started at 14:19 at 12 threads. Its passes left 24,753, 6,854, 6,093, 1,258, 639, 412 and 322 violations (main-full8: 23,470, 5,638, 4,812, 603 and 187), then fell slowly to 71 after 17 passes and to 1 after about 33, a spacing violation on M3. The router went on repeating its last passes over that one violation. One pass between the 49th and the 57th ran for about 100 minutes, 54 of them before it reached 90%, and a later pass had again stood at 80% for 15 minutes when this record was written (18:00), so the route had not ended. Where the violation lies was not read: the router writes its report only at the end. The ECO steps would route the whole top again in any case, but they read the route stage's database, which is written only when the router ends.
+The detailed route started at 14:19 at 12 threads. Its passes left 24,753, 6,854, 6,093, 1,258, 639, 412 and 322 violations (main-full8: 23,470, 5,638, 4,812, 603 and 187), then fell slowly to 71 after 17 passes and to 1 after about 33, a spacing violation on M3. The router went on repeating its last passes over that one violation. One pass between the 49th and the 57th ran for about 100 minutes, 54 of them before it reached 90%, and a later pass had again stood at 80% for 45 minutes when the run was stopped for this landing (18:27), so the route did not end and its stage was not saved. Where the violation lies was not read: the router writes its report only at the end. The ECO steps would route the whole top again in any case, but they read the route stage's database, which is written only when the router ends.
 
 The first ECO step of 9b00817 was also run on main-full8's route stage, at 4 threads beside the route above so as to leave it memory, to see whether changed clock nets routed on every layer keep ``delaynet_3_clk`` short. Its first detailed route pass left 30,190 violations (28,612 in the step at 5d0e0e1). A memory guard stopped it at 17:26, when the integration check started beside the two routes and less than 5 GB was left, so the trial gives no answer.
 
 Not run in this record
 ----------------------
 
-No ECO step has completed on the four repairs' layout, and the top's sign-off, the partition's sign-off with the new bench, flat timing, the clock record and the project's checks on a routed top have not run on the repaired RTL. ``make signoff`` in main-full9's build folder goes on from the stage that was running. Main-full8 is superseded by main-full9 and is kept only for the trial of the first ECO step.
+No ECO step has completed on the four repairs' layout, and the top's sign-off, the partition's sign-off with the new bench, flat timing, the clock record and the project's checks on a routed top have not run on the repaired RTL. ``make signoff`` in main-full9's build folder starts again from the detailed route. Main-full8 is superseded by main-full9 and is kept only for the trial of the first ECO step.

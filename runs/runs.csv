@@ -145,5 +145,5 @@ main-full8-eco2,5d0e0e1 (main-full8's build folder),dpa_top,"first ECO step agai
 main-full9-place,c0de6eb,dpa_top,placed,212.1,0,-15.4,,,,,"28798 cells in synthesis; 46 clock gate copies (191 gates), 400 registers drawn; hold before the tree"
 main-full9-cts,c0de6eb,dpa_top,tree,41.8,0,8.1,,,,,"2157 hold buffers; hold +11.6 SS"
 main-full9-grt,c0de6eb,dpa_top,global route,37.5,0,3.8,431,,,,"53 min (repair_design 1842 s): 971 slew misses repaired with 1736 buffers, 52 hold buffers; hold +10.5 SS; M6 200 and M7 223 overflowing edges, M2 to M5 8"
-main-full9-route,c0de6eb,dpa_top,top detailed route (not ended),,,,,1,,,"from 14:19 at 12 threads; passes 24753 6854 6093 1258 639 412 322 ... 71 after 17 ... 1 (M3 spacing) after about 33; a pass between the 49th and 57th ran about 100 minutes; a later one stood at 80% for 15 minutes; not ended at 18:00"
+main-full9-route,c0de6eb,dpa_top,top detailed route (not ended),,,,,1,,,"from 14:19 at 12 threads; passes 24753 6854 6093 1258 639 412 322 ... 71 after 17 ... 1 (M3 spacing) after about 33; a pass between the 49th and 57th ran about 100 minutes; a later one stood at 80% for 45 minutes; stopped at 18:27, not ended"
 main-full8-eco3,5d0e0e1 with eco_procs.tcl of 9b00817 (main-full8's build folder),dpa_top,"first ECO step, trial at 4 threads (not ended)",,,,,,,,"from 16:21 beside main-full9's route; clock slew copies as in main-full8-eco2; 6 changed clock nets routed on every layer; first detailed route pass 30190 violations; stopped at 17:26 by a memory guard (under 5 GB left), no result"

@@ -39,7 +39,7 @@ The repaired RTL has no complete layout yet (record `runs/rtl-repair.rst`, rows 
 - Run main-full8 (commit 5ff9cb5, three repairs): 193 gates, a detailed route without violations in 12 passes and 45 minutes, and a routed top at setup +25.7 ps and hold +13.8 ps at SS, hold +4.0 ps at FF, with 326 pins over the slew limit at SS (`runs/excerpts/main-full8-top-route.txt`, picture `runs/excerpts/main-full8-top-route.png`). Its first ECO step failed twice:
   - at 67e0d55 the step's clock gate balance moved 73 gates, whose groups ended up to 52.5 ps off their plans once routed, and the step read **setup -376.3 ps** and **hold -27.0 ps**. Since commit 5d0e0e1 the step leaves the gate groups as routed (`runs/excerpts/main-full8-eco-gate-groups.txt`);
   - at 5d0e0e1 a clock slew copy changed `delaynet_3_clk`, whose detailed route came out at 380 um of M6 and M7 (140 um before), and the step read **setup -116.4 ps** and **hold -188.8 ps** (`runs/excerpts/main-full8-eco-5d0e0e1.txt`). Since commit 9b00817 changed clock nets below the trunk are routed on every layer. That change has not yet been through a first ECO step.
-- Run main-full9 (commit c0de6eb with the ECO of 9b00817, all four repairs, build folder kept outside the repository) reached global route at setup +37.5 ps, hold +10.5 ps at SS and +3.8 ps at FF, with 431 overflowing edges, 423 of them on M6 and M7. Its detailed route came down to one M3 spacing violation after about 33 passes and had not ended at 18:00, one of its later passes having run for about 100 minutes.
+- Run main-full9 (commit c0de6eb with the ECO of 9b00817, all four repairs, build folder kept outside the repository) reached global route at setup +37.5 ps, hold +10.5 ps at SS and +3.8 ps at FF, with 431 overflowing edges, 423 of them on M6 and M7. Its detailed route came down to one M3 spacing violation after about 33 passes, then stalled on it: one later pass ran for about 100 minutes, and the route had not ended after 4 h 08 min, when the run was stopped.
 
 The ECO steps, the top's sign-off, flat timing, the clock record and the project's checks on a routed top have not run on the repaired RTL.
 
@@ -72,7 +72,7 @@ The cell counts are the specification's estimates and stay off: six lanes are ne
 - Slew at the top (the row in `signoff/pending`): 24 pins over the limit at SS in main-full6, all but two at repeater inputs. Four stand in the centre of the top at the ends of wires that the router took far from the straight line, and four in the channel between `u_part0` and `u_part1` at the ends of links over `u_part1` whose repeaters are 160 to 167 um apart. Each of the top ECO's first two steps routes every signal net again and lays new detours, and no repair follows the last route, so the misses need routing room in the centre and a repeater pitch that the links' routed wire bears.
 - FF skew margin: 11.0 ps in main-full6, of which 7 to 8 ps is the lag of `u_part2`'s and `u_part3`'s clock pins. It was traced to the east trunk branch leaving M6 in the north strip. Commit 1cd2b58 gives both trunk branches M6 and M7 guides in each ECO step and has not yet been through a complete build.
 - The DRT-1231 pin (`u_assign.g_entry[59].entry_code[3]$_DFF_P_/SE`, north of the staging SRAMs) stops only routes of the changed nets, which no step runs. Why it has no access point is not traced.
-- Build time: one `make signoff` from an empty build folder was estimated at about 10 h 13 min on the machines of runs main-full3 to main-full6 from their stage times, against the plan's five hours. On the machine of run main-full7 the partition and its views took 1 h 28 min and the top's global-route stage 1 h 09 min, of which `repair_design` alone took 34 minutes on one thread (20 s at placement; 32 minutes in main-full8); why repair costs so much more there is not traced. The top's detailed route took 2 h 01 min in main-full7 and 45 minutes in main-full8, and had not ended after 3 h 40 min in main-full9. The whole build's time on this machine is not yet measured.
+- Build time: one `make signoff` from an empty build folder was estimated at about 10 h 13 min on the machines of runs main-full3 to main-full6 from their stage times, against the plan's five hours. On the machine of run main-full7 the partition and its views took 1 h 28 min and the top's global-route stage 1 h 09 min, of which `repair_design` alone took 34 minutes on one thread (20 s at placement; 32 minutes in main-full8); why repair costs so much more there is not traced. The top's detailed route took 2 h 01 min in main-full7 and 45 minutes in main-full8, and had not ended after 4 h 08 min in main-full9. The whole build's time on this machine is not yet measured.
 - Verification: the top's mutant `first_sram` stuck at 0 survives, because it changes only the order of a dealer's two waiting requests, which the specification leaves free. The throughput figure is compared after rounding to two decimals, and no run offers a paced beat at the first cycle that host rule 4 allows (`doc/verification.rst`, section "Weaknesses").
 
 The trial scripts in `flow/top/trials` are not part of the build. `clock_pins.tcl` last ran at commit 0bd8354 (run main-full6), `hold_margin.tcl` at 32692a5 (run main-full3) and `pin_access.tcl` at 3d4beff (run main-full4), each on the databases that its run record names. `clock_gate_balance.tcl` is the first ECO step's gate balance, which last ran in that step at commit 67e0d55 (run main-full8), and `gate_groups.tcl` and `balance_estimate.tcl` ran at 826b0d2 on main-full8's databases.
