@@ -119,5 +119,14 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_HOME)/route_repair.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose -allow_congestion
 
+# DETAILED ROUTE
+# The router stops after 40 passes, in the route stage and in each ECO step. In run main-full9 the
+# route stage reached one violation after about 35 passes (an M3 spacing of 1 nm between a clock leaf
+# wire and a pad of the supply's M2 to M5 via stack), and the passes after 50 then took up to 101
+# minutes each without clearing it. The route stage's wires only give the first ECO step its
+# parasitics, since that step takes off every signal net's wires and routes them again; an ECO step
+# that still has violations after 40 passes routes the nets round them once more (flow/top/eco_procs.tcl).
+export DETAILED_ROUTE_END_ITERATION = 40
+
 # FINAL REPORT
 export PRE_FINAL_REPORT_TCL = $(TOP_HOME)/final_layers.tcl
