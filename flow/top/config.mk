@@ -124,8 +124,9 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 15 -congestion_report_iter_ste
 # route stage reached one violation after about 35 passes (an M3 spacing of 1 nm between a clock leaf
 # wire and a pad of the supply's M2 to M5 via stack), and the passes after 50 then took up to 101
 # minutes each without clearing it. The route stage's wires only give the first ECO step its
-# parasitics, since that step takes off every signal net's wires and routes them again; an ECO step
-# that still has violations after 40 passes routes the nets round them once more (flow/top/eco_procs.tcl).
+# parasitics, since that step takes off every signal net's wires and routes them again. An ECO step
+# writes the violations left after 40 passes to its report and goes on, and sign-off's design rule
+# check judges them (flow/top/eco_procs.tcl).
 export DETAILED_ROUTE_END_ITERATION = 40
 
 # FINAL REPORT
