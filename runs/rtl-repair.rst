@@ -189,11 +189,48 @@ Run main-full9 is the layout of the four repairs together, a build of commit c0d
      - setup +37.5 ps, hold +10.5 ps (SS) and +3.8 ps (FF), 431 overflowing edges (423 on M6 and M7)
      - main-full9: 53 min, ``repair_design`` 31 min
 
-The detailed route started at 14:19 at 12 threads. Its passes left 24,753, 6,854, 6,093, 1,258, 639, 412 and 322 violations (main-full8: 23,470, 5,638, 4,812, 603 and 187), then fell slowly to 71 after 17 passes and to 1 after about 33, a spacing violation on M3. The router went on repeating its last passes over that one violation. One pass between the 49th and the 57th ran for about 100 minutes, 54 of them before it reached 90%, and a later pass had again stood at 80% for 45 minutes when the run was stopped for this landing (18:27), so the route did not end and its stage was not saved. Where the violation lies was not read: the router writes its report only at the end. The ECO steps would route the whole top again in any case, but they read the route stage's database, which is written only when the router ends.
+The detailed route started at 14:19 at 12 threads. Its passes left 24,753, 6,854, 6,093, 1,258, 639, 412 and 322 violations (main-full8: 23,470, 5,638, 4,812, 603 and 187), then fell slowly to 71 after 17 passes and to 1 after about 33, a spacing violation on M3. The router went on repeating its last passes over that one violation. One pass between the 49th and the 57th ran for about 100 minutes, 54 of them before it reached 90%, and a later pass had again stood at 80% for 45 minutes when the run was stopped at 18:27, so the route did not end and its stage was not saved. The ECO steps route the whole top again in any case, but they read the route stage's database, which is written only when the router ends.
 
-The first ECO step of 9b00817 was also run on main-full8's route stage, at 4 threads beside the route above so as to leave it memory, to see whether changed clock nets routed on every layer keep ``delaynet_3_clk`` short. Its first detailed route pass left 30,190 violations (28,612 in the step at 5d0e0e1). A memory guard stopped it at 17:26, when the integration check started beside the two routes and less than 5 GB was left, so the trial gives no answer.
+Route again with a pass limit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Since commit 2370887 the router stops after 40 passes (``DETAILED_ROUTE_END_ITERATION``), in the route stage and in each ECO step. The route stage ran again at that commit, from 19:14 to 20:19 at 12 threads (1 h 05 min 42 s, peak 22.5 GB). It repeated the stopped route's passes exactly (24,753, 6,854, 6,093, 1,258 and so on) and ended with the one violation: an M3 spacing of 1 nm between ``clknet_leaf_14_clk_regs`` and the M3 pad of a VSS via stack from M2 to M5, at x 320.03 um, y 105.28 um. From the 15th pass on, the last violations all lay within x 318 to 321 um and y 105 to 110 um, beside that supply stripe pair, in the crowded rows north of the input SRAMs (``scripts/density_map.tcl`` on the global route's database: 99% and 68% in the 10 um bins at x 310 and 320 um, y 100 um, and 98 to 110% in the row of bins below them). The first ECO step takes off every signal net's wires and routes them again, so the route stage's wires give it only its parasitics. Since commit 7bc8c7e an ECO step writes the violations left after its 40 passes to its report and goes on, and sign-off's design rule check judges them.
+
+Routing again only the nets round the leftover violations was tried first (trial route-cleanup1, ``flow/top/trials/route_cleanup.tcl``), on main-full8's routed database with two of main-full9's markers. 432 nets lost their wires; the router's first pass rose to 18 GB, as for the whole top, had 780 violations a fifth of the way through, and stopped after 11 minutes on a pin without access point (DRT-1231), ``u_distributor.g_dealer[3].second_data[87]``'s scan enable. The ECO therefore does not do it.
+
+The first ECO step of 9b00817 was also run on main-full8's route stage, at 4 threads beside main-full9's first, stopped route so as to leave it memory, to see whether changed clock nets routed on every layer keep ``delaynet_3_clk`` short. Its first detailed route pass left 30,190 violations (28,612 in the step at 5d0e0e1). A memory guard stopped it at 17:26, when the integration check started beside the two routes and less than 5 GB was left, so the trial gives no answer.
+
+First ECO step of main-full9
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` resumed in main-full9's build folder at commit 7bc8c7e at 20:35. The views were written again with the same content, the partition's sign-off ran beside the top (below), and the top went on from the first ECO step.
+
+- The step's summary of the routed top, both corners in one session, reads setup +23.7 ps and hold -2.7 ps, with 240 slew and 3 capacitance misses and 7 clock pins over 55 ps (58.4 to 202.9 ps: two ``u_merge.up_credit`` registers at 202.9 and 193.2 ps, ``u_distributor.g_dealer[0].u_high_gate.u_icg`` at 198.3 ps, and the clone ``u_merge.g_receive[3].u_receive_gate.u_icg_clone2`` at 80.2 ps).
+- The step gave each of them a copy of its driver, placed at the far pin and fed from the driver's own input, made 1,324 cells new, resized or moved, changed 1,913 nets, held 239 changed links on M6 and M7 and routed 12 changed clock nets on every layer (commit 9b00817). Its detailed route took 33 passes and ended without violations (30,703 after the first), 1 h 17 min of routing at 12 threads; the step wrote its database at 22:07.
+- Its closing summary, both corners in one session, reads setup +16.4 ps and **hold -90.7 ps**, with 55 slew misses, 1 capacitance miss and no clock pin over 55 ps. ``flow/top/routed_timing.tcl`` on the step's database and extraction, one corner a session, reads setup +18.0 ps and hold -75.6 ps (TNS -4,324.2 ps) at SS, setup +140.1 ps and **hold -104.2 ps** (TNS -35,437.9 ps) at FF.
+
+The hold misses come from one net again. The copy for the clone of ``u_merge.g_receive[3]``'s gate, at x 437 um, is fed from ``delaynet_18_clk``, which also feeds nine leaf buffers and a delay buffer between x 380 and 435 um and ``clkbuf_leaf_23_clk``, the driver of that gate's original. The route stage had laid the net as 210 um, 100 um of it on M6 and 107 um on M7. Typed as a signal for the step's global route, it came out of the detailed route at 246 um with 129 um on M5, 35 um on M4, 20 um on M2 and M3 and only 62 um on M6 and M7. At FF the clock takes 188.5 ps from ``delaybuf_18_clk``'s output through that net and ``clkbuf_leaf_23_clk`` (a buffer with 5.7 fF of load), so ``u_merge.g_receive[3]``'s registers are clocked at 416.5 ps, against 206.5 ps for the ``u_merge.out_data`` register of the worst path. The worst path ends at ``out_data[468]``, whose budget follows the tree from ``u_merge.g_receive[3].receive_word[36]``'s clock pin, and the hold repair's list is led by paths into ``g_receive[3]``. In main-full8, with the net held to M6 and M7, the copy for a gate of ``g_receive[3]`` hung on ``delaynet_3_clk`` and that net detoured to 380 um there instead. Either way, a copy fed from a net of the register tree lengthens that net and moves every leaf on it.
+
+Second and third ECO steps, sign-off and own checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Second step (22:07 to 23:19): 158 slew and 2 capacitance misses repaired with 305 repeaters, and 498 endpoints with hold misses with 30 hold buffers and 28 resized cells, on the first step's extraction; 864 cells new, resized or moved, 1,541 nets changed, the whole top routed again without violations after 33 passes. Its summary, both corners in one session, reads setup -50.9 ps and hold +0.2 ps, with 109 slew and 3 capacitance misses.
+- Third step: faster flavours for the pins over the slew limit; summary setup +6.5 ps and hold +0.2 ps. The final stage was done at 23:23.
+- ``dpa_partition``, beside the first step: **SIGNOFF PASS** (27 checks), setup +129.4 ps at SS, hold +9.2 ps at FF, 43.4 mW.
+- ``dpa_top``, 23:23 to 23:48 at 8 threads: **SIGNOFF FAIL** on two groups.
+
+  - clocks: port skew 153.8 ps at SS against 58.8 ps, 65 of 1,168 port registers over, the latest ``u_merge.out_data[441]`` at 569.6 ps against a mean of 415.8 ps. Its gate copy hangs on ``clkbuf_leaf_22_clk``, also on ``delaynet_18_clk``, and the clock takes 173.7 ps at SS from ``delaybuf_18_clk``'s output to that buffer's (excerpt ``runs/excerpts/main-full9-eco-delaynet18.txt``).
+  - electrical: 76 pins over the slew limit at SS (63 at TT, 60 at FF), worst 783.9 ps at ``wire2185/A``, and 3 over the capacitance limit, worst ``hold9205/Y`` at 32.8 fF against 23.04 fF. Seven of the slew pins are loads of ``delaynet_18_clk``. 28 are repeaters near x 435 um at the ends of 150 um links from x 588 um over ``u_part2``, driven there by the second step's hold buffers and repeaters on paths into ``u_merge.g_receive[3]``; 14 are repeaters near x 161 um on links over ``u_part1`` from x 320 um, as in main-full6; the rest lie in the centre between x 387 and 438 um, most at or behind the second step's hold buffers, whose three capacitance misses are among them.
+  - The lock group reads "not applicable" at both levels in this build folder's checkout, which has no lock beside it, so the limits were not compared by these two runs.
+  - Every other group passes: slack in every mode and corner (setup +6.2 ps at SS, hold +12.2 ps at SS, +17.1 ps at TT, +0.2 ps at FF), DRC, LVS, gatesim 24 of 24, bench 15 of 15, mutants, power 219 mW, IR drop 2.09%.
+
+- Flat timing passes in both modes at SS and FF: setup +1.3 ps at SS, hold +9.5 ps at SS and +0.2 ps at FF.
+- Clock record: insertion 574.2 ps at SS and 395.8 ps at FF (limit 595 ps) passes; skew 212.9 ps at SS and 180.4 ps at FF **fails** (limit 100 ps), the latest register ``u_merge.g_receive[3].receive_word[120]`` at 620.0 ps at SS.
+- The project's other checks pass: xcheck, targets (top hold buffers 4.70% of cell area, SLVT 11.6%, channels 11.79 um), gate spread (191 gates, farthest register 43.1 um), the scan-input proofs of both levels, and scan shift of the partition and of the whole top (69 chains, 0 mismatches).
+
+``make signoff`` ended at about 00:00 with "failed: dpa_top clock-record". Every failing figure of the top traces to ``delaynet_18_clk``: the first step's clock slew copy lengthened a net of the register tree, and the step's route, with the net typed as a signal since commit 9b00817, laid it on M5 and M4. Sign-off's excerpts are ``runs/excerpts/main-full9-*``; ``make handoff`` was not run, so the hand-off clock excerpt was not cut, and the flat timing excerpts were cut with the script's grep by hand.
 
 Not run in this record
 ----------------------
 
-No ECO step has completed on the four repairs' layout, and the top's sign-off, the partition's sign-off with the new bench, flat timing, the clock record and the project's checks on a routed top have not run on the repaired RTL. ``make signoff`` in main-full9's build folder starts again from the detailed route. Main-full8 is superseded by main-full9 and is kept only for the trial of the first ECO step.
+``make handoff`` did not run on main-full9. No layout of the four repairs has yet passed the top's sign-off or the clock record. The next first ECO step needs a clock slew repair that leaves the register tree's nets as the route stage laid them, or keeps them on M6 and M7 without the detour of main-full8; neither has been tried. Main-full8 is superseded by main-full9.

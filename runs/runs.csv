@@ -147,3 +147,12 @@ main-full9-cts,c0de6eb,dpa_top,tree,41.8,0,8.1,,,,,"2157 hold buffers; hold +11.
 main-full9-grt,c0de6eb,dpa_top,global route,37.5,0,3.8,431,,,,"53 min (repair_design 1842 s): 971 slew misses repaired with 1736 buffers, 52 hold buffers; hold +10.5 SS; M6 200 and M7 223 overflowing edges, M2 to M5 8"
 main-full9-route,c0de6eb,dpa_top,top detailed route (not ended),,,,,1,,,"from 14:19 at 12 threads; passes 24753 6854 6093 1258 639 412 322 ... 71 after 17 ... 1 (M3 spacing) after about 33; a pass between the 49th and 57th ran about 100 minutes; a later one stood at 80% for 45 minutes; stopped at 18:27, not ended"
 main-full8-eco3,5d0e0e1 with eco_procs.tcl of 9b00817 (main-full8's build folder),dpa_top,"first ECO step, trial at 4 threads (not ended)",,,,,,,,"from 16:21 beside main-full9's route; clock slew copies as in main-full8-eco2; 6 changed clock nets routed on every layer; first detailed route pass 30190 violations; stopped at 17:26 by a memory guard (under 5 GB left), no result"
+route-cleanup1,2370887 (flow/top/trials/route_cleanup.tcl; main-full8's route stage),dpa_top,"trial: wires round two router markers taken off and routed again",,,,,,,,"432 nets freed within 2 um of two markers at x 319 to 320 um, y 105 to 107 um; detailed_route -droute_end_iter 10 at 3 threads: pin access 5 min 48 s, first pass at 18 GB with 780 violations at 20%, stopped by DRT-1231 on u_distributor.g_dealer[3].second_data[87] SE after 11 min; not adopted"
+main-full9-route2,2370887,dpa_top,"top detailed route, 40 passes",,,,,1,,,"19:14 to 20:19 at 12 threads (1 h 05 min 42 s, peak 22.5 GB); same passes as main-full9-route; 1 violation left, M3 spacing of clknet_leaf_14_clk_regs to a VSS via-stack pad at x 320.03 um, y 105.28 um; the first ECO step routes every net again"
+main-full9-eco,7bc8c7e (main-full9's build folder),dpa_top,"first ECO step, closing extraction, one corner a session",18.0,0,-104.2,,0,,,"20:36 to 22:07 at 12 threads; summary before (both corners in one session): setup +23.7, hold -2.7, 240 slew, 3 capacitance, 7 clock pins over 55 ps up to 202.9; 6 clock slew copies, 1324 cells, 1913 nets, 12 changed clock nets on every layer; route clean after 33 passes (30703 after the first); hold -75.6 SS (TNS -4324.2), FF hold TNS -35437.9; delaynet_18_clk 246 um with 129 um on M5 (210 um on M6 and M7 before)"
+main-full9-eco-hold,7bc8c7e,dpa_top,"second ECO step, summary (both corners in one session)",-50.9,,0.2,,0,,,"498 hold endpoints, 30 hold buffers, 305 repeaters for 158 slew and 2 capacitance misses; route clean after 33 passes; done 23:19; 109 slew and 3 capacitance misses after"
+main-full9-eco-swap,7bc8c7e,dpa_top,"third ECO step, summary (both corners in one session)",6.5,,0.2,,0,,,"faster flavours for pins over the slew limit; done 23:20; final stage done 23:23"
+main-full9-signoff,7bc8c7e,dpa_top,sign-off,6.2,0,0.2,,0,6333.9,,"SIGNOFF FAIL on clocks (port skew 153.8 ps at SS, limit 58.8, 65 of 1168 port registers) and electrical (76 slew pins at SS, worst 783.9 ps at wire2185/A; 3 capacitance pins, worst hold9205/Y 32.8 fF); slack passes every mode and corner (hold +12.2 SS, +17.1 TT); DRC, LVS, gatesim 24 of 24, bench 15 of 15 pass; 219 mW; IR 2.09%; 23:23 to 23:48 at 8 threads"
+main-full9-partition-signoff,7bc8c7e,dpa_partition,sign-off,129.4,0,9.2,,0,6875.1,,"SIGNOFF PASS (27 checks); 43.4 mW; beside the top's first ECO step"
+main-full9-flat,7bc8c7e,flat,flat timing,1.3,0,0.2,,,,,"passes in both modes at SS and FF: hold +9.5 SS; shift setup +5137.7 SS"
+main-full9-clock-record,7bc8c7e,flat,clock record,,,,,,,,"insertion 574.2 ps SS and 395.8 ps FF (limit 595) pass; skew 212.9 ps SS and 180.4 ps FF FAIL (limit 100)"

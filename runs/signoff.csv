@@ -20,16 +20,16 @@ dpa_top,bench_bytes_per_cycle,24
 dpa_top,bench_drain_cycles,22
 dpa_top,bench_probe_latency_after,19
 dpa_top,bench_probe_latency_before,28
-dpa_top,bench_run_cycles,7247
-dpa_top,cell_area_um2,5684.01
+dpa_top,bench_run_cycles,14387
+dpa_top,cell_area_um2,6333.86
 dpa_top,core_area_um2,95100.5
 dpa_top,die_area_um2,97091.3
 dpa_top,excepted_endpoints,198
 dpa_top,exceptions,4
-dpa_top,hold_slack_ns,0.00612
+dpa_top,hold_slack_ns,0.000213
 dpa_top,period_ns,1.176
-dpa_top,power_mw,217.742
-dpa_top,setup_slack_ns,0.063245
-dpa_top,synth_cells,24535
-dpa_top,timed_endpoints,29062
-dpa_top,wire_length_um,674890
+dpa_top,power_mw,219
+dpa_top,setup_slack_ns,0.006163
+dpa_top,synth_cells,28790
+dpa_top,timed_endpoints,29710
+dpa_top,wire_length_um,713977
