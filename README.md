@@ -54,7 +54,7 @@ Run main-full9 is the first complete layout of the four repairs: the top from sy
 | clock gate spread | every gate within 70 um of its registers | 191 gates, farthest register 43.1 um |
 | four-state reset check | no control output unknown after reset | passes |
 
-The failures have one cause. The first ECO step gave a clock gate copy of `u_merge.g_receive[3]` a copy of its driver, fed from that driver's input net `delaynet_18_clk`, which also feeds ten other buffers of the register tree. The step's route, which since commit 9b00817 types changed clock nets below the trunk as signals, laid that net 246 um long with 129 um on M5 (210 um on M6 and M7 before). The clock then takes 174 ps at SS from `delaybuf_18_clk` to `clkbuf_leaf_22_clk`, so `u_merge.g_receive[3]` and the `u_merge.out_data` registers behind `clkbuf_leaf_22_clk` are clocked about 150 ps late. That gives the port skew and the clock record's skew; the second ECO step's hold repair of the paths into `g_receive[3]` put hold buffers 150 um from their loads over `u_part2`, which gives most of the slew and all three capacitance misses (excerpt `runs/excerpts/main-full9-eco-delaynet18.txt`). In main-full8, with changed clock nets held to M6 and M7, the same kind of copy made a 380 um detour instead.
+The failures have one cause. The first ECO step gave a clock gate copy of `u_merge.g_receive[3]` a copy of its driver, fed from that driver's input net `delaynet_18_clk`, which also feeds ten other buffers of the register tree. The step's route, which since commit 9b00817 types changed clock nets below the trunk as signals, laid that net 246 um long with 129 um on M5 (210 um on M6 and M7 before). The clock then takes 174 ps at SS from the output of `delaybuf_18_clk` to that of `clkbuf_leaf_22_clk`, so `u_merge.g_receive[3]` and the `u_merge.out_data` registers behind `clkbuf_leaf_22_clk` are clocked about 150 ps late. That gives the port skew and the clock record's skew; the second ECO step's hold repair of the paths into `g_receive[3]` put hold buffers 150 um from their loads over `u_part2`, which gives most of the slew and all three capacitance misses (excerpt `runs/excerpts/main-full9-eco-delaynet18.txt`). In main-full8, with changed clock nets held to M6 and M7, the same kind of copy made a 380 um detour instead.
 
 The cell counts are the specification's estimates and stay off: six lanes are needed for 24 bytes a cycle, so `LANES` stays at 6 although five lanes would come nearer 27,000 cells (see the specification, section "Levels and parameters"). The partition has 32,126 logic cells in its first synthesis (run partition-p1) against about 27,000, and the top had 24,535 own cells in its first synthesis (run top-p1) against about 14,000. The repaired top has 28,798 cells in synthesis (run main-full9).
 
